@@ -1,0 +1,13 @@
+# Krabi-CDF build: every result under build/ is rebuilt from the committed files.
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export TMPDIR := /tmp
+
+BUILD := build
+THREADS ?= 8
+
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help
+help:
+	@echo "targets: test model synth floorplan place signoff"

@@ -1,0 +1,30 @@
+// Shared widths and field positions
+package cdf_pkg;
+
+  // symbol word
+  localparam int SymbolBits = 24;
+  localparam int IndexBits = 11;
+  localparam int SymbolLsb = 11;
+  localparam int AlphabetLsb = 15;
+  localparam int TileStartBit = 20;
+  localparam int TileEndBit = 21;
+  localparam int UpdateTileBit = 22;
+  localparam int LastTileBit = 23;
+
+  // arrays
+  localparam int SmallArrays = 512;
+  localparam int LargeArrays = 128;
+  localparam int ArrayCount = SmallArrays + LargeArrays;
+
+  // context and cost
+  localparam int ProbBits = 15;
+  localparam int CountBits = 6;
+  localparam int CountLimit = 32;
+  localparam int CostBits = 12;
+  localparam int MinGap = 4;
+
+  // cost message
+  localparam int MessageBits = 204;
+  localparam int LastBit = 203;
+
+endpackage

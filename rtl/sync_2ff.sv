@@ -1,0 +1,16 @@
+// Two-flop synchronizer
+// The stages have no reset: the clock runs during reset, so q is true two edges after reset asserts.
+module sync_2ff (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    q <= stage1;
+  end
+
+endmodule
