@@ -1,0 +1,547 @@
+Plan of cdf_emulator
+====================
+
+``cdf_emulator`` sits in every encoder core of the transcoder, between the
+entropy stage and mode decision. It replays the coded symbols of two tiles at
+once and, for each symbol, tells mode decision what every symbol of the
+updated probability array would now cost. Each lane reads an array's context,
+applies the AV1 symbol adaptation, writes it back and turns the new
+probabilities into costs, one symbol per cycle at 800 MHz. Symbols enter on
+the west edge and cost messages leave on the east edge, so both lanes are laid
+out as bands running west to east. A small AHB-Lite slave on the fabric clock
+loads the default tables and runs frames.
+
+What is seen at the ports and registers, the arithmetic and the frame, tile
+and host rules are specified in the interface specification (interface.rst).
+This page explains how the design meets them, and derives the floorplan,
+clocking, power and budgets. Figures measured on the built design are kept
+with their runs in runs/, and every figure below that rests on the macros'
+typical-only timing views is marked as an estimate.
+
+Units
+-----
+
+Each lane has its own copy of the lane units. The shared units serve both
+lanes and the host.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - unit
+     - per
+     - job
+   * - ``symbol_intake``
+     - lane
+     - skid buffer, intake register, credit counter and the registered ready
+   * - ``context_store``
+     - lane
+     - eight 1R1W macros behind their wrappers, and the read select
+   * - ``context_adapt``
+     - lane
+     - forwarding, AV1 update and saturating count, the one-cycle loop
+   * - ``cost_generator``
+     - lane
+     - two stages, gaps and normalisation, then the log2 table
+   * - ``bus_station``
+     - lane
+     - three register stations carrying the 204-bit message east
+   * - ``cost_queue``
+     - lane
+     - output FIFO whose head drives the port, and the credit return
+   * - ``cdf_lane``
+     - lane
+     - the lane's top, tile markers, open and reload state
+   * - ``saved_context_store``
+     - block
+     - four macros holding one context of all 640 arrays
+   * - ``context_copy``
+     - block
+     - table writes and reads, frame loads, tile reloads and frame-end saves,
+       one job at a time
+   * - ``core_counters``
+     - block
+     - event counters and their snapshot
+   * - ``fabric_core_bridge``
+     - block
+     - holding register and the four-phase request and acknowledge
+   * - ``ahb_slave``
+     - block
+     - the AHB-Lite slave and the register map
+
+Memories, clock gates, synchronizers and reset synchronizers are used only
+through their wrappers (``regfile_128x64``, ``sram_256x64``, ``sram_64x256``,
+``clock_gate``, ``sync_2ff``, ``reset_sync``).
+
+Lane pipeline
+-------------
+
+Edges are counted from the symbol's acceptance. The place column is where the
+register is put in the floorplan below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - edge
+     - register
+     - place
+   * - 0
+     - intake register (skid output), forwarding match flags, alphabet
+       class, store select and forwarded rate flags
+     - west edge, in front of the lane's pins
+   * - 1
+     - the macros latch the read address (four-symbol bank or the four
+       sixteen-symbol macros)
+     - the lane's macro row
+   * - 2
+     - update register: read select, forward select, AV1 update, new count
+     - beside the macro pins, between the row and the centre line
+   * - 3
+     - macro write of the update, write-stage copy, first cost stage
+       (gaps, clamp, leading one, normalisation)
+     - between the row and the centre line, toward its east end
+   * - 4
+     - second cost stage (log2 table, sixteen costs)
+     - east of the macro row (x 120 to 130)
+   * - 5, 6, 7
+     - bus stations
+     - along the lane's band, east of the saved store
+   * - 8
+     - cost queue head, drives ``cost*_valid`` and ``cost*_data``
+     - east edge, in front of the lane's pins
+   * - 9
+     - message transferred
+     - port
+
+Forwarding
+~~~~~~~~~~
+
+A symbol one behind on the same array takes its context from the update
+register, which closes the loop in one cycle. A symbol two behind takes the
+write-stage copy, because its read met the write of that update at edge 3 and
+a same-row read during a write returns X. Distance one wins over distance
+two, which wins over the macro. Invalid symbols are never a forwarding source
+and never match.
+
+The match flags, the alphabet class, the store select and the rate flags of
+a forwarded context (count above 15 and above 31, which are count[5:4]) are
+registered a cycle early. A context read from the macro brings its count
+only in the update cycle, so on that path count[5:4] is decoded in the update
+cycle itself. The loop therefore holds a three-way select, a two-bit rate
+decode and fifteen 15-bit shift-and-add updates.
+
+Back-pressure and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline never stalls. ``symbol_intake`` holds one credit for every free
+``cost_queue`` entry and takes a symbol only with a credit in hand. The queue
+returns a credit westward when a message leaves. The queue depth equals the
+credit round trip, so one symbol a cycle is sustained while ``cost*_ready``
+stays high (see Budgets).
+
+With ``COST_WIDTH`` below 16, a symbol on a sixteen-symbol array is wider
+than the generator and takes two passes, the intake inserts one bubble
+behind it, and its
+message leaves a cycle later. Forwarding counts the bubble as a pipeline
+slot. At the planned ``COST_WIDTH`` of 16 this never happens.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 8 46
+
+   * - role
+     - macro
+     - count
+     - organisation
+   * - four-symbol store, per lane
+     - fakeregfile_128x64 (1R1W)
+     - 4 x 2
+     - bank = index[1:0], row = index[8:2], one 64-bit context a row
+   * - sixteen-symbol store, per lane
+     - fakeregfile_128x64 (1R1W)
+     - 4 x 2
+     - four side by side, one 256-bit context a row, row = index - 512
+   * - saved store, four-symbol arrays
+     - fakeram_256x64 (1RW)
+     - 2
+     - macro 0 even indexes, macro 1 odd, row = index[8:1]
+   * - saved store, sixteen-symbol arrays
+     - fakeram7_64x256 (1RW)
+     - 2
+     - macro 0 indexes 512 to 575, macro 1 576 to 639, row = (index - 512)[5:0]
+
+Write masks are tied to all ones, and both clock pins of a register file are
+on ``core_clk``. The kit ships no simulation model that fits, so each macro
+has its own model in the testbench. A read of a row being written at the same
+edge returns X there, and the design never does it.
+
+A load reads one row of each fakeram_256x64 a cycle, which is two four-symbol
+arrays in banks {0, 1} or {2, 3} of one lane row, and one sixteen-symbol
+array. The 512 four-symbol arrays set the load at 256 cycles. Frame loads
+write both lanes from one pass.
+
+Frames and tiles
+----------------
+
+``context_copy`` runs one job at a time and serves the saved store. When
+requests wait together, tile reloads go first (both lanes in one job when both
+wait), then the host command. A frame command becomes a job only once both
+lanes are closed and empty, so a waiting FRAME_START or FRAME_END never blocks
+the reloads that the lanes need in order to close.
+
+A lane asks for a reload when it takes a tile end that is neither the
+context-update tile's nor its last. Its ready drops at once, and the reload's
+first write is issued only after the tile-end symbol's own update has been
+written (edge 4 or later), so the old tile's last updates can never overwrite
+the fresh context. The lane stays open during the reload, so a waiting frame
+command cannot slip in.
+
+The saved store holds a single context, which every later tile's reload
+still reads, so the context-update tile must be its lane's last tile and
+TABLE_WRITE is refused while a frame is active. FRAME_END saves the update
+tile's context only after both lanes have closed.
+
+Clock domains and crossings
+---------------------------
+
+``core_clk`` (1.25 ns) and ``fabric_clk`` (2.5 ns) are asynchronous. Every
+crossing is listed below. The data buses rely on their request or acknowledge
+having passed a two-flop synchronizer, so they are constrained by a maximum
+delay and have no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 30 28
+
+   * - crossing
+     - direction
+     - scheme
+     - constraint and reason
+   * - request
+     - fabric to core
+     - two-flop synchronizer, four-phase
+     - none beyond the synchronizer
+   * - acknowledge
+     - core to fabric
+     - two-flop synchronizer, four-phase
+     - none beyond the synchronizer
+   * - holding register (command, array, 256 staging bits)
+     - fabric to core
+     - held stable from before the request rises until the acknowledge
+       returns, captured once by the core
+     - maximum delay of one ``core_clk`` period, because the core captures
+       no earlier than two core edges after the request reaches its
+       synchronizer
+   * - reply register (result, 256 bits)
+     - core to fabric
+     - held until the request falls, captured on the synchronized
+       acknowledge
+     - maximum delay of one ``fabric_clk`` period, for the same reason
+   * - status levels (FRAME_ACTIVE, lane open, flags)
+     - core to fabric
+     - two-flop synchronizer per bit
+     - none, each bit is read on its own
+   * - engaged (the core holds a job) and blocked (core reset until the
+       request is seen low)
+     - core to fabric
+     - two-flop synchronizer per level
+     - none, each keeps BUSY or CORE_RESET set on its own
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - port to domain
+     - reset synchronizer, asynchronous assertion, synchronous release
+     - recovery and removal timed on the release
+
+The reset synchronizer's asynchronously cleared output also gates the ports'
+ready and valid outputs, so the reset-to-port path is an asynchronous path
+into the neighbours. It is constrained as a port-to-port maximum delay.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is derived from the first synthesis's cell area at the required
+starting utilization of 52% and an aspect ratio of 3:1, long side west to
+east. The estimate before synthesis is about 50,000 cells, roughly 11,000 of
+them flip-flops, near 7,500 um² with scan. The macros take 9,011 um²
+(sixteen 8.36 x 33.6 um register files, two 16.72 x 42.0 um and two
+33.25 x 46.8 um single-port RAMs, from the kit's LEF).
+
+  (7,500 + 9,011) um² / 0.52 = 31,752 um², so the core is 308.6 x 102.9 um,
+  rounded to 309 x 103 um (51.9%).
+
+The outline is fixed at RTL freeze from the synthesized cell area, and the
+figure then used is recorded in runs/.
+
+Macros
+~~~~~~
+
+All three macros have their pins on one short edge (west in R0) on M4, and
+block M1 to M4 over their whole area, so M5 to M7 route over them. Every
+macro has a 1.5 um halo, channels between macros carry soft placement
+blockages, and macros sit flush with the core edge so that no short row loses
+its taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - group
+     - place (x in um)
+     - arrangement
+   * - lane 0 store row
+     - 20 to 120, flush north
+     - four mirrored pairs (MY and R0), each pair's pins facing a shared
+       6 um channel, 3 um between pairs. Pairs from west: four-symbol banks
+       0 and 1, sixteen-symbol macros 0 and 1, 2 and 3, four-symbol banks 2
+       and 3, so the wide store sits nearest the update logic.
+   * - lane 1 store row
+     - 20 to 120, flush south
+     - the mirror image of lane 0 about the centre line (R180 and MX)
+   * - saved store, sixteen-symbol arrays
+     - 130 to 163
+     - one fakeram7_64x256 flush north, one flush south, pins west toward
+       the lanes, a 9.4 um gap on the centre line
+   * - saved store, four-symbol arrays
+     - 169 to 186
+     - one fakeram_256x64 flush north, one flush south, pins west into a
+       6 um channel between them and the larger RAMs
+
+Logic regions
+~~~~~~~~~~~~~
+
+* West strip (x 0 to 20): both lanes' intakes and credit counters, in front
+  of their pins.
+* Centre band (between the two store rows): each lane's ``context_adapt``
+  and first cost stage sit between its row and the centre line, lane 0 to
+  the north, beside the macro pins.
+* East of the rows (x 120 to 130, and the centre gap of the saved store):
+  the second cost stages, ``context_copy`` and the saved store's select.
+* East half (x 186 to 309): the bus stations, the cost queues at the east
+  edge, and the AHB slave, its registers and the bridge at the north edge
+  near their pins.
+
+Lane 0 runs in the north half and lane 1 in the south half throughout, so
+each lane's bus stays in its own band.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 18 30
+
+   * - edge
+     - ports
+     - layers
+     - arrangement
+   * - west
+     - ``sym0_*``, ``sym1_*`` (52 pins)
+     - M4, M6
+     - grouped in front of each lane's intake, lane 0 north
+   * - east
+     - ``cost0_*``, ``cost1_*`` (412 pins)
+     - M4, M6 alternating
+     - 206 pins on about 50 um in front of each lane's queue, lane 0 north
+   * - north
+     - ``ahb_*``, clocks, resets, scan (108 pins)
+     - M5
+     - ``core_clk`` at the centre (x 154.5), the AHB pins over the east half
+       away from the macros
+
+Signal routing uses M1 to M7. M8 and M9 belong to the chip grid. The cost
+buses run on M6 (with M4 for the short ends at the pins) and cross the saved
+store over its macros. The bus plan (bus_plan.rst) gives each station's
+placed position and each bus's layers, and a project script holds the placed
+design to it.
+
+Clocks
+------
+
+``core_clk`` enters at the north centre. Its root sits in the centre gap of
+the saved store, the geometric centre of the block, reached by a short
+vertical wire over the north RAM. The macros' clock pins hang on the same
+register tree as the flops, not on a separate macro tree, so the update loop
+sees macro and register clocks from one balanced tree. The port registers
+(intake, ready, queue heads) are kept near the tree's mean insertion delay,
+within the sign-off skew bound. After the tree is built the constraints are
+read again, so port budgets are taken against the propagated clock.
+
+``fabric_clk`` enters over the east half next to the AHB pins and drives
+only the slave, its registers and the bridge's fabric half.
+
+Clock gates (the ``clock_gate`` wrapper around ICGx1) gate every register
+group that has an enable: stations, queue entries, update and write-stage
+registers, the holding and reply registers, staging and the host registers.
+Their test enable is ``scan_enable``.
+
+Scan
+----
+
+Full scan uses 8 chains, each within one clock domain, stitched by location
+after placement. Seven chains are on ``core_clk`` and balanced within 10% of
+each other (about 1,400 flip-flops each). The eighth holds the
+``fabric_clk`` flip-flops. The register map alone puts about 1,150 of them
+in the fabric domain (staging, holding register, READ_DATA and COUNTER,
+256 bits each), so the fabric chain is of the same order as a core chain
+but is not held to the 10% balance. No chain ends on a synchronizer's first
+stage. ``scan_mode`` bypasses the reset synchronizers, and in ``scan_shift``
+mode both clocks run at 10 ns.
+
+Power
+-----
+
+The twenty macros draw 2 mW each when accessed every cycle, and the logic
+about 20 to 40 mW, so the block takes about 60 to 80 mW at the typical
+corner. The static drop allowed is 3% of the supply on each rail, as the
+block's own share from the chip grid's feed points.
+
+The block's grid has M1 and M2 rails on the rows, straps on M5 (vertical)
+and M6 (horizontal) at 5.4 um pitch, and M7 straps (vertical) that form the
+block's supply pins. The macros' M4 supply pins connect to the M5 straps
+that cross them. M8 and M9 are the chip grid's. The chip grid's M8 straps
+run west to east at 20 um pitch for each rail, VSS at y = 20n and VDD at
+y = 20n + 10 um, and sign-off takes each crossing of such a strap with a
+block M7 strap of its net as a source (``power.sources``).
+
+Budgets
+-------
+
+Core cycle
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - ps
+   * - period
+     - 1,250
+   * - setup uncertainty
+     - 40
+   * - 5% OCV on the data path
+     - about 60
+   * - usable register to register at SS
+     - about 1,150
+   * - macro read, clock to data (218 typical, 10% derate)
+     - 240 (estimate)
+   * - macro setup (50 typical, derated)
+     - 55 (estimate)
+   * - read path, macro through read select, forward select and update
+     - about 1,070 (estimate)
+   * - update loop, update register to update register
+     - about 570
+   * - buffered M6 across 309 um (BUFx4, 11.9 ohm and 0.18 fF per um)
+     - about 250
+
+The read path is the longest in the lane and leaves about 80 ps. The update
+loop leaves about half a cycle. Because a buffered wire crosses the whole
+block in about a fifth of a cycle, the stations are set by the placed timing
+of each bus, not by distance alone.
+
+Latency
+~~~~~~~
+
+The pipeline above uses 9 of the 10 cycles allowed from acceptance to the
+message's transfer. An extra station, if the placed buses need one, is paid
+for by merging the two cost stages, so the latency stays at 9.
+
+Queue depth
+~~~~~~~~~~~
+
+A credit is taken at acceptance (edge 0). The message is loaded into the
+queue head at edge 8 and leaves at edge 9, which also sets the credit flop
+beside the queue. The unregistered return wire reaches the credit counter,
+and the registered ready is formed from the counter's next value, so ready
+is high again after edge 10 and the credit is spent at edge 11. A credit
+is thus out for 11 cycles, so 11 entries sustain one symbol a cycle. Each
+return station adds one edge and one entry. The return wire crosses the
+block in about 250 ps, so none is planned.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - ports
+     - outside (ps)
+     - inside (ps)
+     - inside path
+   * - west, ``sym*`` in and out
+     - 450
+     - 760
+     - pin to intake and ready logic, ready register to pin
+   * - east, ``cost*`` in and out
+     - 650
+     - 560
+     - queue head to pin, ``cost*_ready`` to the pop logic
+   * - north, ``ahb_*`` in and out
+     - 1,100
+     - 1,325
+     - against ``fabric_clk``, 75 ps uncertainty
+
+The inside figures are the period less the outside delay and the setup
+uncertainty, before OCV. The east budget is the tightest, which is why the
+queue heads stand at the east edge.
+
+Other limits
+~~~~~~~~~~~~
+
+SLVT cells are at most 32% of all cells, counted by a project script. Setup
+and hold are met at SS with 5% OCV, and hold also at FF.
+
+Verification
+------------
+
+A Python reference model (``model/``) implements the interface
+specification's arithmetic and rules and writes the test cases in
+tests/cases/. The self-checking
+testbench is written from the specification and has these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - content
+   * - ``+test=workload``
+     - both lanes offered a symbol every cycle with same-array runs and
+       ``cost*_ready`` high, reporting ``FIGURE lane_symbols_per_cycle`` and
+       ``FIGURE latency_cycles``
+   * - ``+test=backpressure``
+     - random ``cost*_ready``, no message lost or reordered
+   * - ``+test=frames``
+     - multi-tile frames, back-to-back tiles on one lane, both lanes
+       reloading together, one lane idle, the update tile on either lane,
+       frame commands posted early, latency on each tile's first symbol
+   * - ``+test=host``
+     - table loads back to back, TABLE_READ, counters, AHB errors,
+       TABLE_WRITE during a frame
+   * - ``+test=invalid``
+     - every kind of invalid symbol, between valid symbols on one array
+   * - ``+test=saturation``
+     - long same-symbol runs to the count limit and the minimum probability
+   * - ``+test=reset_core``
+     - core reset at every phase of a transfer in mid-traffic, an access in
+       the first cycle after it ends
+   * - ``+test=reset_fabric``
+     - fabric reset at each phase of a command handshake, an access in the
+       first cycle after it ends
+   * - ``+test=protocol``
+     - the update tile not marked last, FRAME_END with no update tile
+   * - ``+test=abort``
+     - core reset with a command outstanding, including a waiting frame
+       command
+
+Two small Murphi models (``make model``) cover the frame, tile and host
+protocol and the lane pipeline cycle by cycle. Project scripts cover the scan
+shift through every chain, a four-state reset check, the floorplan and scan
+targets, the SLVT share, utilization and the bus plan.
