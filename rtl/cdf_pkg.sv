@@ -27,4 +27,13 @@ package cdf_pkg;
   localparam int MessageBits = 204;
   localparam int LastBit = 203;
 
+  // lane context word and cost slots
+  localparam int LargeProbs = 15;
+  localparam int SmallProbs = 3;
+  localparam int SmallCountLsb = SmallProbs * ProbBits;
+  localparam int LargeCountLsb = LargeProbs * ProbBits;
+  localparam int ContextBits = LargeCountLsb + CountBits;
+  localparam int CostSlots = 16;
+  localparam int CostLsb = IndexBits;
+
 endpackage
