@@ -193,15 +193,20 @@ module ahb_slave (
   for (genvar word = 0; word < 8; word++) begin : g_staging
     logic [31:0] value;
 
+    // the gate opens in reset so that the synchronous clear reaches the word
     clock_gate u_staging_gate (
       .clk         (clk),
-      .enable      (write_staging && (write_word == word)),
+      .enable      ((write_staging && (write_word == word)) || !rst_n),
       .test_enable (scan_enable),
       .gated_clk   (staging_clock[word])
     );
 
     always_ff @(posedge staging_clock[word]) begin
-      value <= hwdata;
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= hwdata;
+      end
     end
 
     assign f_staging[32 * word +: 32] = value;
@@ -220,24 +225,32 @@ module ahb_slave (
 
   clock_gate u_read_data_gate (
     .clk         (clk),
-    .enable      (reply_ok && (command_fields[3:0] == OpTableRead)),
+    .enable      ((reply_ok && (command_fields[3:0] == OpTableRead)) || !rst_n),
     .test_enable (scan_enable),
     .gated_clk   (read_data_clock)
   );
 
   clock_gate u_counter_gate (
     .clk         (clk),
-    .enable      (reply_ok && (command_fields[3:0] == OpSnapshot)),
+    .enable      ((reply_ok && (command_fields[3:0] == OpSnapshot)) || !rst_n),
     .test_enable (scan_enable),
     .gated_clk   (counter_clock)
   );
 
   always_ff @(posedge read_data_clock) begin
-    read_data <= f_reply;
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= f_reply;
+    end
   end
 
   always_ff @(posedge counter_clock) begin
-    counter <= f_reply;
+    if (!rst_n) begin
+      counter <= '0;
+    end else begin
+      counter <= f_reply;
+    end
   end
 
   // read mux

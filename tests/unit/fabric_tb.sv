@@ -143,8 +143,10 @@ module fabric_tb;
     checks++;
     if (!ok) begin
       failures++;
-      if (failures <= 40) begin
-        $display("FAIL [%s] %0t ps: %s", test_name, $time, what);
+      $display("FAIL [%s] %0t ps: %s", test_name, $time, what);
+      if (failures >= 40) begin
+        $display("BENCH FAIL");
+        $finish;
       end
     end
   endfunction
@@ -191,9 +193,14 @@ module fabric_tb;
     end
   end
 
-  // ARRAY and COMMAND reset with the fabric logic
+  // ARRAY, STAGING, READ_DATA and COUNTER reset with the fabric logic
   always @(negedge fabric_rst_sync) begin
     array_model = '0;
+    for (int word = 0; word < 8; word++) begin
+      staging_model[word] = '0;
+      read_data_model[word] = '0;
+      counter_model[word] = '0;
+    end
   end
 
   // hreadyout held low while the fabric logic is in reset
