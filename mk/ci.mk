@@ -1,0 +1,9 @@
+# Checks run on every landing
+.PHONY: test ci bench-signoff
+
+bench-signoff:
+	signoff run signoff/cdf_emulator.toml --only lock,design,bench,mutants
+
+test: model-test cases-check bench-signoff
+
+ci: test flow-ci
