@@ -1014,6 +1014,11 @@ lanes). A new command therefore never meets the old one. The host cannot
 tell whether the interrupted command ran. It reads STATUS, and for a table
 it repeats the TABLE_WRITE.
 
+An acknowledge for a command dropped by the reset can still arrive. The
+fabric side ignores an acknowledge while no command is outstanding, and
+raises a new request only once it sees the acknowledge low, so the late
+acknowledge is never taken as the reply to a newer command.
+
 The first address phase after a fabric reset ends at the third
 ``fabric_clk`` edge after the release and is served normally. A COMMAND
 write there answers ERROR, because BUSY is still set. Reads and the other
@@ -1036,6 +1041,9 @@ Entropy stage
   end, and every tile ends with a tile-end marker.
 * Every lane enabled by FRAME_START gets at least one tile in the frame,
   or the frame never ends.
+* After a protocol error the entropy stage drops the rest of that lane's
+  frame. Symbols still offered are taken by the lane once the next
+  FRAME_START opens it, and are then priced as the new frame's.
 * Alphabet sizes and indexes follow the arrays (four-symbol arrays below
   512). Anything else is an invalid symbol.
 
@@ -1055,6 +1063,10 @@ Host and interconnect
 * The host waits for BUSY = 0 before writing COMMAND, and reads a command's
   READ_DATA or COUNTER result before its next TABLE_READ or SNAPSHOT.
 * The host writes no table while a frame is active.
+* The lanes' held-update flags stay set until the next FRAME_START. A second
+  FRAME_END with update enable before it saves the same context again, and
+  would overwrite a table written in between, so the host sends FRAME_START
+  first.
 
 Reset controller
 ~~~~~~~~~~~~~~~~
