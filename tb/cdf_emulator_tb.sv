@@ -9,6 +9,7 @@ module cdf_emulator_tb;
   localparam int SymbolDigits = 6;
   localparam int MessageDigits = 51;
   localparam int QuietCycles = 64;
+  localparam int SinkStallCycles = 32;
   localparam real StallLimitNs = 5000.0;
   localparam real EndStallLimitNs = 2000.0;
   localparam real RunLimitNs = 100000.0;
@@ -29,6 +30,7 @@ module cdf_emulator_tb;
   // run options
   string test_name;
   int core_reset_steps = 0;
+  int stalled_reset_step = -1;
   int fabric_reset_steps = 0;
   string case_dir;
   int unsigned seed;
@@ -405,8 +407,9 @@ module cdf_emulator_tb;
       // R7: same-symbol runs to the count limit and the minimum probability
       "saturation": ;
 
-      // R3: core reset in mid-transfer just after and just before a core_clk edge, access right after it
-      "reset_core": ;
+      // R3: core reset in mid-transfer just after and just before a core_clk edge, access right after it.
+      // The second reset comes with both cost sinks stalled, so that it meets full cost queues.
+      "reset_core": stalled_reset_step = 1;
 
       // R5: fabric reset in a command handshake; second review 5: access in the first cycle after it
       "reset_fabric": ;
@@ -477,6 +480,7 @@ module cdf_emulator_tb;
   longint ready_low_until [Lanes];
   bit ready_held [Lanes];
   bit end_quiet = 1'b0;
+  bit sink_stalled = 1'b0;
 
   // cost sink pattern
   int ready_mode [Lanes];
@@ -590,7 +594,8 @@ module cdf_emulator_tb;
 
       // With cost ready held high, an open lane drops ready only at a tile end. Two-pass symbols would
       // also drop it, so the check needs the full cost generator width.
-      if (ready_held[lane] && !sym_ready[lane] && core_rst_n && !moved && !random_ready && cost_width >= 16) begin
+      if (ready_held[lane] && !sym_ready[lane] && core_rst_n && !moved && !random_ready && !sink_stalled
+          && cost_width >= 16) begin
         fail($sformatf("sym%0d_ready fell on an open lane with cost%0d_ready high", lane, lane));
       end
       ready_held[lane] = sym_ready[lane] && core_rst_n && !moved;
@@ -670,7 +675,9 @@ module cdf_emulator_tb;
       // cost sink
       if (end_quiet) begin
         cost_ready[lane] <= 1'b1;
-      end else if (random_ready) begin
+      end else if (!random_ready) begin
+        cost_ready[lane] <= !sink_stalled;
+      end else begin
         if (ready_mode_left[lane] == 0) begin
           ready_mode[lane] = next_random() % 5;
           ready_mode_left[lane] = 20 + next_random() % 200;
@@ -897,8 +904,16 @@ module cdf_emulator_tb;
     endcase
   endfunction
 
+  // A stalled step holds cost ready low until the queues are full, so that the reset meets stored
+  // messages. None of them may come out after the reset, which the segment check sees.
   task automatic core_reset_step_run(input int cycles);
     int waited;
+    bit stalled;
+    stalled = core_reset_steps == stalled_reset_step;
+    if (stalled) begin
+      sink_stalled = 1'b1;
+      repeat (SinkStallCycles) @(posedge core_clk);
+    end
     waited = 0;
     do begin
       @(posedge core_clk);
@@ -907,11 +922,21 @@ module cdf_emulator_tb;
     #(assert_offset(core_reset_steps, core_period));
     core_rst_n = 1'b0;
     core_reset_step = 1'b1;
-    $display("core reset asserted at %0.3f ns for %0d cycles, %0.3f ns after a core_clk edge (sym valid %b ready %b, cost valid %b ready %b before it)",
-             now_ns(), cycles, assert_offset(core_reset_steps, core_period), sym_valid, sym_ready, cost_valid, cost_ready);
+    if (stalled) begin
+      for (int lane = 0; lane < Lanes; lane++) begin
+        if (accept_edges[lane].size() < 2) begin
+          fail($sformatf("lane %0d: stalled core reset met %0d messages outstanding, so no stored message", lane,
+                         accept_edges[lane].size()));
+        end
+      end
+    end
+    $display("core reset asserted at %0.3f ns for %0d cycles, %0.3f ns after a core_clk edge (sym valid %b ready %b, cost valid %b ready %b before it, %0d and %0d messages outstanding)",
+             now_ns(), cycles, assert_offset(core_reset_steps, core_period), sym_valid, sym_ready, cost_valid, cost_ready,
+             accept_edges[0].size(), accept_edges[1].size());
     repeat (cycles) @(posedge core_clk);
     #(core_period * 0.43);
     core_rst_n = 1'b1;
+    sink_stalled = 1'b0;
     core_reset_steps++;
     last_progress = $realtime;
   endtask

@@ -11,11 +11,12 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from cdf_model import (  # noqa: E402
-    COUNTER_CLEAR, FRAME_END, FRAME_START, LARGE_SLOTS, PROB_ONE, REG_ARRAY, REG_COMMAND,
-    REG_COUNTER, REG_ID, REG_READ_DATA, REG_STAGING, REG_STATUS, RESULT_ABORTED, RESULT_OK,
-    RESULT_REFUSED, SMALL_SLOTS, SNAPSHOT, STATUS_BUSY, STATUS_CORE_RESET, STATUS_FRAME_ACTIVE,
-    STATUS_HOLDS_UPDATE, STATUS_OPEN, STATUS_PROTOCOL_ERROR, STATUS_RESULT, STATUS_SAVE_SKIPPED,
-    TABLE_READ, TABLE_WRITE, ModelError, Step, Symbol, is_small, pack_context, resolve_case)
+    COST_SLOTS, COUNTER_CLEAR, FRAME_END, FRAME_START, LARGE_SLOTS, MIN_GAP, PROB_ONE, REG_ARRAY,
+    REG_COMMAND, REG_COUNTER, REG_ID, REG_READ_DATA, REG_STAGING, REG_STATUS, RESULT_ABORTED,
+    RESULT_OK, RESULT_REFUSED, SMALL_SLOTS, SNAPSHOT, STATUS_BUSY, STATUS_CORE_RESET,
+    STATUS_FRAME_ACTIVE, STATUS_HOLDS_UPDATE, STATUS_OPEN, STATUS_PROTOCOL_ERROR, STATUS_RESULT,
+    STATUS_SAVE_SKIPPED, TABLE_READ, TABLE_WRITE, ModelError, Step, Symbol, adapt, adapt_rate,
+    is_small, pack_context, resolve_case)
 
 CASES_DIR = ROOT / "tests" / "cases"
 SEGMENT_MARK = "--"
@@ -91,6 +92,133 @@ def tile(symbols, update=False, last=False):
     symbols[-1] = dataclasses.replace(symbols[-1], tile_end=True, update_tile=update,
                                       last_tile=last)
     return symbols
+
+
+# cost sweep
+
+SWEEP_ALPHABET = COST_SLOTS
+SWEEP_RATE = adapt_rate(0, SWEEP_ALPHABET)
+# The coded symbol's own gap keeps at least this much, so that every entry has an exact preimage.
+SWEEP_REMAINDER = PROB_ONE >> SWEEP_RATE
+
+
+def gap_class(gap):
+    """What the cost generator's first stage makes of a gap: a clamp, or exponent and mantissa."""
+    if gap < MIN_GAP:
+        return "below"
+    if gap >= PROB_ONE:
+        return "above"
+    exponent = gap.bit_length() - 1
+    return exponent, (gap << (14 - exponent)) >> 8 & 0x3F
+
+
+def value_before(after, toward_one):
+    """The icdf value that one update at SWEEP_RATE takes to after.
+
+    The update is monotone in the old value and moves in steps of 0 or 1, so bisection finds
+    an exact preimage wherever one exists.
+    """
+    def step(value):
+        if toward_one:
+            return value + ((PROB_ONE - value) >> SWEEP_RATE)
+        return value - (value >> SWEEP_RATE)
+
+    low, high = 0, PROB_ONE - 1
+    while low < high:
+        middle = (low + high) // 2
+        if step(middle) < after:
+            low = middle + 1
+        else:
+            high = middle
+    return low
+
+
+class CostSweep:
+    """Sixteen-symbol tables whose first update gives chosen gaps in every cost slot.
+
+    Each table is coded once after a load, with the symbol whose slot takes what the other
+    slots leave of 32768. Tables are added until every slot has seen every mantissa, every
+    exponent and the lower clamp, and slot 0 the upper clamp.
+    """
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.mantissas = [set(range(64)) for _ in range(COST_SLOTS)]
+        self.exponents = [set(range(2, 15)) for _ in range(COST_SLOTS)]
+        self.clamps = [{"below"} for _ in range(COST_SLOTS)]
+        self.clamps[0].add("above")
+        self.tables = 0
+
+    def done(self):
+        return not any(self.mantissas + self.exponents + self.clamps)
+
+    def missing(self):
+        return {slot: (sorted(self.mantissas[slot]), sorted(self.exponents[slot]),
+                       sorted(self.clamps[slot]))
+                for slot in range(COST_SLOTS) if self.mantissas[slot] or self.exponents[slot]
+                or self.clamps[slot]}
+
+    def cover(self, gaps):
+        for slot, gap in enumerate(gaps):
+            kind = gap_class(gap)
+            if isinstance(kind, str):
+                self.clamps[slot].discard(kind)
+            else:
+                self.exponents[slot].discard(kind[0])
+                self.mantissas[slot].discard(kind[1])
+
+    def slot_gap(self, slot, budget):
+        rng = self.rng
+        if "below" in self.clamps[slot] and rng.random() < 0.2:
+            return rng.randrange(1 if slot == 0 else 0, MIN_GAP)
+        mantissas = sorted(self.mantissas[slot])
+        mantissa = rng.choice(mantissas) if mantissas else rng.randrange(64)
+        exponents = sorted(e for e in self.exponents[slot] if (2 << e) - 1 <= budget)
+        if not exponents or (mantissas and rng.random() < 0.5):
+            exponents = [e for e in (6, 7, 8) if (2 << e) - 1 <= budget]
+        if not exponents:
+            return rng.randrange(1 if slot == 0 else 0, MIN_GAP)
+        exponent = rng.choice(exponents)
+        if exponent < 6:
+            return (64 + mantissa) >> (6 - exponent)
+        return (64 + mantissa) << (exponent - 6) | rng.randrange(1 << (exponent - 6))
+
+    def plan(self):
+        """Gaps after the update, and the coded symbol."""
+        if "above" in self.clamps[0]:
+            return [PROB_ONE] + [0] * (COST_SLOTS - 1), 0
+        coded = self.tables % COST_SLOTS
+        others = [slot for slot in range(COST_SLOTS) if slot != coded]
+        budget = PROB_ONE - SWEEP_REMAINDER - MIN_GAP * COST_SLOTS
+        gaps = [0] * COST_SLOTS
+        for slot in self.rng.sample(others, len(others)):
+            gaps[slot] = self.slot_gap(slot, budget)
+            budget -= gaps[slot]
+        gaps[coded] = PROB_ONE - sum(gaps)
+        return gaps, coded
+
+    def table(self, index, gaps, coded):
+        after = [PROB_ONE - sum(gaps[:slot + 1]) for slot in range(LARGE_SLOTS)]
+        before = [value_before(value, slot < coded) for slot, value in enumerate(after)]
+        if adapt(before, 0, coded, SWEEP_ALPHABET)[0] != after:
+            raise SystemExit(f"cost sweep: no table for array {index} reaches {after}")
+        return pack_context(index, before, self.rng.randint(0, 32))
+
+    def build(self, indexes):
+        """Tables and coded symbols on as many of indexes as the sweep needs."""
+        tables = {}
+        symbols = []
+        for index in indexes:
+            if self.done():
+                break
+            gaps, coded = self.plan()
+            tables[index] = self.table(index, gaps, coded)
+            symbols.append(Symbol(index, coded, SWEEP_ALPHABET))
+            self.tables += 1
+            self.cover(gaps)
+        if not self.done():
+            raise SystemExit(f"cost sweep: {len(indexes)} arrays leave {self.missing()}")
+        return tables, symbols
 
 
 # A reload writes arrays 0, 1 and 512 first and 511 and 639 last.
@@ -560,6 +688,21 @@ def case_saturation():
     case.frame_end(update=True)
     case.drain()
     case.read_back([0, 1, 2, 3])
+
+    case.comment("frame 2: every mantissa, exponent and clamp in every cost slot of both lanes")
+    sweep_tables, sweep_symbols = CostSweep(case.rng).build(range(515, 640))
+    case.load_tables(sweep_tables)
+    case.comment("four-symbol tables written after the sixteen-symbol ones must leave them intact")
+    small = Arrays(case.rng, [(index, 4) for index in range(16, 24)])
+    case.load_tables(small.tables)
+    case.read_back([528, 535])
+    small_symbols = [small.symbol(index) for index in small.indexes]
+    case.offer(0, tile(sweep_symbols + small_symbols, last=True))
+    case.offer(1, tile(small_symbols + sweep_symbols[::-1], last=True))
+    case.frame_start()
+    case.frame_end(update=False)
+    case.drain()
+    case.read_back([515, 528, 16])
     return case
 
 
