@@ -771,8 +771,10 @@ high, the second with both high.
      - ERROR
      - 2
 
-Read data is registered at the end of the address phase, and ``ahb_hrdata``
-is undefined outside the data phase of an OKAY read. A write to ARRAY or
+Read data is registered at the end of the address phase. ``ahb_hrdata``
+carries the register's value in the data phase of an OKAY read, and holds it
+until the next read's address phase ends, so it never changes on a write or
+an idle cycle (it reads 0 after a fabric reset). A write to ARRAY or
 STAGING takes effect at the end of its data phase, and a read of the same
 register whose address phase ends at that edge returns the written value.
 

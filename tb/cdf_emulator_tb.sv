@@ -752,6 +752,23 @@ module cdf_emulator_tb;
     end
   end
 
+  // ahb_hrdata holds between reads: it changes only at the edge that ends a read's address phase
+  bit read_address_end = 1'b0;
+  bit hrdata_known = 1'b0;
+  logic [31:0] hrdata_held;
+
+  always @(posedge fabric_clk) begin
+    read_address_end = ahb_hsel && ahb_hready && ahb_htrans[1] && !ahb_hwrite;
+  end
+
+  always @(negedge fabric_clk) begin
+    if (fabric_monitor_on && fabric_rst_n && hrdata_known && !read_address_end && ahb_hrdata !== hrdata_held) begin
+      fail($sformatf("ahb_hrdata changed from 0x%08h to 0x%08h with no read address phase", hrdata_held, ahb_hrdata));
+    end
+    hrdata_held = ahb_hrdata;
+    hrdata_known = fabric_rst_n && fabric_release_edges > 2;
+  end
+
   // AHB master
   typedef struct {
     bit select;
