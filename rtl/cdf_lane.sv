@@ -135,6 +135,7 @@ module cdf_lane
   logic [6:0]                     read_small_row;
   logic [6:0]                     read_large_row;
   logic [ContextBits-1:0]         read_context;
+  logic [LargeProbs-1:0][1:0]     read_count_high;
   logic [3:0]                     write_small_enable;
   logic                           write_large_enable;
   logic [6:0]                     write_small_row;
@@ -147,6 +148,7 @@ module cdf_lane
   logic [CostSlots-1:0]           update_live;
   logic [CostSlots-1:0]           update_end;
   logic [LargeProbs*ProbBits-1:0] update_probs;
+  logic                           read_forwarded;
   logic                           adapt_busy;
 
   context_store u_store (
@@ -156,7 +158,9 @@ module cdf_lane
     .read_large_enable  (read_large_enable),
     .read_small_row     (read_small_row),
     .read_large_row     (read_large_row),
+    .read_forwarded     (read_forwarded),
     .read_context       (read_context),
+    .read_count_high    (read_count_high),
     .write_small_enable (write_small_enable),
     .write_large_enable (write_large_enable),
     .write_small_row    (write_small_row),
@@ -184,7 +188,9 @@ module cdf_lane
     .read_large_enable  (read_large_enable),
     .read_small_row     (read_small_row),
     .read_large_row     (read_large_row),
+    .read_forwarded     (read_forwarded),
     .read_context       (read_context),
+    .read_count_high    (read_count_high),
     .write_small_enable (write_small_enable),
     .write_large_enable (write_large_enable),
     .write_small_row    (write_small_row),

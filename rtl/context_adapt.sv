@@ -1,9 +1,9 @@
 // AV1 symbol adaptation with one-cycle forwarding
 // A symbol takes its array's context from the update register when the previous symbol updated the
 // same array, from the write-stage copy when the symbol two ahead did (its macro read met that write),
-// and otherwise from the macro read data. Match flags, per-probability directions and the rate of a
-// forwarded context are registered a cycle early, so the loop holds a three-way select, a four-way
-// shift select and one adder per probability, and the update register writes the macro a cycle later.
+// and otherwise from the macro read data. The source, the direction of every probability and the rate
+// of a forwarded context are registered a cycle early. A context read from the macro brings its count
+// in the update cycle, so each probability decodes its own copy of count[5:4] into its shift select.
 module context_adapt
   import cdf_pkg::*;
 (
@@ -18,7 +18,9 @@ module context_adapt
   output logic                              read_large_enable,
   output logic [6:0]                        read_small_row,
   output logic [6:0]                        read_large_row,
+  output logic                              read_forwarded,
   input  logic [ContextBits-1:0]            read_context,
+  input  logic [LargeProbs-1:0][1:0]        read_count_high,
 
   output logic [3:0]                        write_small_enable,
   output logic                              write_large_enable,
@@ -77,6 +79,8 @@ module context_adapt
   assign read_large_row = in_index[6:0];
 
   // read stage registers
+  localparam int Groups = LargeProbs + 1;
+
   logic                  read_valid;
   logic                  read_writer;
   logic [IndexBits-1:0]  read_index;
@@ -85,17 +89,19 @@ module context_adapt
   logic                  read_last;
   logic [4:0]            read_alphabet;
   logic                  read_wide;
-  logic                  take_update;
-  logic                  take_copy;
-  logic                  take_macro;
+  logic [Groups-1:0]     take_update;
+  logic [Groups-1:0]     take_copy;
+  logic [LargeProbs-1:0] take_macro;
   logic [3:0]            forward_rate;
-  logic [LargeProbs-1:0] rise;
+  logic [LargeProbs-1:0] adapted;
   logic [LargeProbs-1:0] fall;
 
   // update stage registers
   logic                  update_writer;
   logic [3:0]            update_bank;
   logic [5:0]            update_count;
+  logic [LargeProbs*ProbBits-1:0] loop_probs;
+  logic [5:0]            loop_count;
   logic [LargeProbs*ProbBits-1:0] copy_probs;
   logic [5:0]            copy_count;
 
@@ -103,32 +109,29 @@ module context_adapt
   logic       match_update;
   logic       match_copy;
   logic [5:0] count_next;
-  logic [3:0] rate_after_update;
-  logic [3:0] rate_after_copy;
   logic [3:0] forward_rate_next;
 
   assign match_update = read_writer && read_index == in_index;
   assign match_copy = update_writer && update_index == in_index;
-  assign rate_after_update = rate_select(in_wide, count_next[5:4]);
-  assign rate_after_copy = rate_select(in_wide, update_count[5:4]);
+  assign read_forwarded = match_update || match_copy;
 
   always_comb begin
     forward_rate_next = 4'b0000;
     if (match_update) begin
-      forward_rate_next = rate_after_update;
+      forward_rate_next = rate_select(in_wide, count_next[5:4]);
     end else if (match_copy) begin
-      forward_rate_next = rate_after_copy;
+      forward_rate_next = rate_select(in_wide, update_count[5:4]);
     end
   end
 
   // direction of each probability
-  logic [LargeProbs-1:0] rise_next;
+  logic [LargeProbs-1:0] adapted_next;
   logic [LargeProbs-1:0] fall_next;
 
   always_comb begin
     for (int i = 0; i < LargeProbs; i++) begin
-      rise_next[i] = i < int'(in_symbol);
-      fall_next[i] = i >= int'(in_symbol) && i + 1 < int'(in_alphabet);
+      adapted_next[i] = i + 1 < int'(in_alphabet);
+      fall_next[i] = i >= int'(in_symbol);
     end
   end
 
@@ -159,65 +162,73 @@ module context_adapt
     read_last <= intake_word[TileEndBit];
     read_alphabet <= in_alphabet;
     read_wide <= in_wide;
-    take_update <= match_update;
-    take_copy <= match_copy && !match_update;
-    take_macro <= !match_update && !match_copy;
     forward_rate <= forward_rate_next;
-    rise <= rise_next;
+    adapted <= adapted_next;
     fall <= fall_next;
   end
 
+  // One copy of each forwarding select for every probability and one for the count, kept apart as the
+  // macro read selects are.
+  for (genvar g = 0; g < Groups; g++) begin : g_take
+    (* keep *)
+    always_ff @(posedge read_clk) begin
+      take_update[g] <= match_update;
+      take_copy[g] <= match_copy && !match_update;
+    end
+  end
+
+  for (genvar g = 0; g < LargeProbs; g++) begin : g_take_macro
+    (* keep *)
+    always_ff @(posedge read_clk) begin
+      take_macro[g] <= !read_forwarded;
+    end
+  end
+
   // context source
+  // The macro read data is zero for a forwarded context, so the sources simply add up.
   logic [5:0] current_count;
-  logic [3:0] shift_select;
 
-  assign current_count = ({6{take_update}} & update_count)
-                       | ({6{take_copy}} & copy_count)
-                       | ({6{take_macro}} & read_context[LargeCountLsb +: CountBits]);
-
-  assign shift_select = ({4{take_macro}} & rate_select(read_wide, read_context[LargeCountLsb + 4 +: 2]))
-                      | forward_rate;
+  assign current_count = ({6{take_update[LargeProbs]}} & loop_count)
+                       | ({6{take_copy[LargeProbs]}} & copy_count)
+                       | read_context[LargeCountLsb +: CountBits];
 
   assign count_next = current_count[5] ? 6'd32 : current_count + 6'd1;
 
-  // probability update: both directions computed, direction registered
+  // probability update
+  // Rising, p + ((32768 - p) >> r) is p + (~p >> r), plus one when the r low bits of p are zero.
+  // Falling, p - (p >> r) is p + ~(p >> r) + 1. Both addends are ~p shifted right and filled with the
+  // fall flag, so one adder serves both directions. The carry enters as the low bit of a wider add:
+  // written as a three-term sum it is built as a ripple of full adders, not as a prefix adder.
   logic [LargeProbs*ProbBits-1:0] probs_next;
 
   for (genvar i = 0; i < LargeProbs; i++) begin : g_prob
-    logic [ProbBits-1:0] current;
-    logic [ProbBits-1:0] inverse;
-    logic [ProbBits-1:0] rise_step;
-    logic [ProbBits-1:0] fall_step;
-    logic                rise_carry;
-    logic [ProbBits-1:0] risen;
-    logic [ProbBits-1:0] fallen;
+    logic [ProbBits-1:0]   current;
+    logic [2*ProbBits-1:0] extended;
+    logic [3:0]            shift_select;
+    logic [ProbBits-1:0]   addend;
+    logic                  carry;
+    logic [ProbBits:0]     sum;
 
-    assign current = ({ProbBits{take_update}} & update_probs[i*ProbBits +: ProbBits])
-                   | ({ProbBits{take_copy}} & copy_probs[i*ProbBits +: ProbBits])
-                   | ({ProbBits{take_macro}} & read_context[i*ProbBits +: ProbBits]);
+    assign current = ({ProbBits{take_update[i]}} & loop_probs[i*ProbBits +: ProbBits])
+                   | ({ProbBits{take_copy[i]}} & copy_probs[i*ProbBits +: ProbBits])
+                   | read_context[i*ProbBits +: ProbBits];
 
-    // (32768 - p) >> r is (~p >> r) plus one when the r low bits of p are zero
-    assign inverse = ~current;
+    assign extended = {{ProbBits{fall[i]}}, ~current};
 
-    assign rise_step = ({ProbBits{shift_select[0]}} & (inverse >> 4))
-                     | ({ProbBits{shift_select[1]}} & (inverse >> 5))
-                     | ({ProbBits{shift_select[2]}} & (inverse >> 6))
-                     | ({ProbBits{shift_select[3]}} & (inverse >> 7));
+    assign shift_select = ({4{take_macro[i]}} & rate_select(read_wide, read_count_high[i])) | forward_rate;
 
-    assign rise_carry = (shift_select[0] && current[3:0] == 4'd0)
-                     || (shift_select[1] && current[4:0] == 5'd0)
-                     || (shift_select[2] && current[5:0] == 6'd0)
-                     || (shift_select[3] && current[6:0] == 7'd0);
+    always_comb begin
+      addend = '0;
+      carry = fall[i];
+      for (int k = 0; k < 4; k++) begin
+        addend |= {ProbBits{shift_select[k]}} & extended[4 + k +: ProbBits];
+        carry |= shift_select[k] && (current & ((15'd1 << (4 + k)) - 15'd1)) == '0;
+      end
+    end
 
-    assign fall_step = ({ProbBits{shift_select[0]}} & (current >> 4))
-                     | ({ProbBits{shift_select[1]}} & (current >> 5))
-                     | ({ProbBits{shift_select[2]}} & (current >> 6))
-                     | ({ProbBits{shift_select[3]}} & (current >> 7));
+    assign sum = {current, 1'b1} + {addend, carry};
 
-    assign risen = current + rise_step + {{(ProbBits-1){1'b0}}, rise_carry};
-    assign fallen = current - fall_step;
-
-    assign probs_next[i*ProbBits +: ProbBits] = rise[i] ? risen : (fall[i] ? fallen : current);
+    assign probs_next[i*ProbBits +: ProbBits] = adapted[i] ? sum[ProbBits:1] : current;
   end
 
   // cost slot masks
@@ -276,6 +287,16 @@ module context_adapt
     update_end <= end_next;
   end
 
+  // The update register has two copies. The loop copy feeds only the next symbol's context select, so
+  // that the placer can keep it beside the adders. The other copy drives the macro write, the write-stage
+  // copy and the cost generator, which pull it east.
+  (* keep *)
+  always_ff @(posedge update_clk) begin
+    loop_probs <= probs_next;
+    loop_count <= count_next;
+  end
+
+  (* keep *)
   always_ff @(posedge update_clk) begin
     update_probs <= probs_next;
     update_count <= count_next;

@@ -2,32 +2,34 @@
 module context_store
   import cdf_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst_n,
+  input  logic                       clk,
+  input  logic                       rst_n,
 
-  input  logic [3:0]             read_small_enable,
-  input  logic                   read_large_enable,
-  input  logic [6:0]             read_small_row,
-  input  logic [6:0]             read_large_row,
-  output logic [ContextBits-1:0] read_context,
+  input  logic [3:0]                 read_small_enable,
+  input  logic                       read_large_enable,
+  input  logic [6:0]                 read_small_row,
+  input  logic [6:0]                 read_large_row,
+  input  logic                       read_forwarded,
+  output logic [ContextBits-1:0]     read_context,
+  output logic [LargeProbs-1:0][1:0] read_count_high,
 
-  input  logic [3:0]             write_small_enable,
-  input  logic                   write_large_enable,
-  input  logic [6:0]             write_small_row,
-  input  logic [6:0]             write_large_row,
-  input  logic [ContextBits-1:0] write_context,
+  input  logic [3:0]                 write_small_enable,
+  input  logic                       write_large_enable,
+  input  logic [6:0]                 write_small_row,
+  input  logic [6:0]                 write_large_row,
+  input  logic [ContextBits-1:0]     write_context,
 
-  input  logic [3:0]             load_small_enable,
-  input  logic [6:0]             load_small_row,
-  input  logic [255:0]           load_small_data,
-  input  logic                   load_large_enable,
-  input  logic [6:0]             load_large_row,
-  input  logic [255:0]           load_large_data,
+  input  logic [3:0]                 load_small_enable,
+  input  logic [6:0]                 load_small_row,
+  input  logic [255:0]               load_small_data,
+  input  logic                       load_large_enable,
+  input  logic [6:0]                 load_large_row,
+  input  logic [255:0]               load_large_data,
 
-  input  logic                   save_enable,
-  input  logic [6:0]             save_row,
-  output logic [255:0]           save_small_data,
-  output logic [255:0]           save_large_data
+  input  logic                       save_enable,
+  input  logic [6:0]                 save_row,
+  output logic [255:0]               save_small_data,
+  output logic [255:0]               save_large_data
 );
 
   // port selection
@@ -94,19 +96,51 @@ module context_store
   end
 
   // read select, registered with the read address
-  logic [3:0] small_selected;
-  logic       large_selected;
+  // Each select has one copy for every probability and one for the count, so that no copy drives more
+  // than sixteen loads and each can sit beside its bits. The copies carry keep, or synthesis merges them.
+  // A forwarded context selects no macro and reads as zero, so that the adaptation can OR in its own
+  // sources.
+  logic [SmallProbs:0][3:0] small_selected;
+  logic [LargeProbs:0]      large_selected;
 
-  always_ff @(posedge clk) begin
-    small_selected <= read_small_enable;
-    large_selected <= read_large_enable;
+  for (genvar g = 0; g <= SmallProbs; g++) begin : g_small_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      small_selected[g] <= read_small_enable & {4{!read_forwarded}};
+    end
+  end
+
+  for (genvar g = 0; g <= LargeProbs; g++) begin : g_large_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      large_selected[g] <= read_large_enable && !read_forwarded;
+    end
   end
 
   always_comb begin
-    read_context = {ContextBits{large_selected}} & large_read_data[ContextBits-1:0];
+    for (int i = 0; i < LargeProbs; i++) begin
+      read_context[i*ProbBits +: ProbBits] = {ProbBits{large_selected[i]}} & large_read_data[i*ProbBits +: ProbBits];
+    end
+    read_context[LargeCountLsb +: CountBits] = {CountBits{large_selected[LargeProbs]}} & large_read_data[LargeCountLsb +: CountBits];
     for (int b = 0; b < 4; b++) begin
-      read_context[SmallCountLsb-1:0] |= {SmallCountLsb{small_selected[b]}} & small_read_data[b][SmallCountLsb-1:0];
-      read_context[LargeCountLsb +: CountBits] |= {CountBits{small_selected[b]}} & small_read_data[b][SmallCountLsb +: CountBits];
+      for (int i = 0; i < SmallProbs; i++) begin
+        read_context[i*ProbBits +: ProbBits] |= {ProbBits{small_selected[i][b]}} & small_read_data[b][i*ProbBits +: ProbBits];
+      end
+      read_context[LargeCountLsb +: CountBits] |= {CountBits{small_selected[SmallProbs][b]}} & small_read_data[b][SmallCountLsb +: CountBits];
+    end
+  end
+
+  // Every probability gets its own copy of count[5:4] through its own selects, so that the rate of a
+  // macro context is decoded beside each adder instead of being fanned out from one place. Entries from
+  // 3 up are only adapted in sixteen-symbol arrays.
+  always_comb begin
+    for (int i = 0; i < LargeProbs; i++) begin
+      read_count_high[i] = {2{large_selected[i]}} & large_read_data[LargeCountLsb + 4 +: 2];
+    end
+    for (int i = 0; i < SmallProbs; i++) begin
+      for (int b = 0; b < 4; b++) begin
+        read_count_high[i] |= {2{small_selected[i][b]}} & small_read_data[b][SmallCountLsb + 4 +: 2];
+      end
     end
   end
 

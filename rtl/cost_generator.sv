@@ -175,11 +175,9 @@ module cost_generator
     logic        below_minimum;
     logic        above_maximum;
     logic [14:0] gap;
-    logic [14:0] shift8;
-    logic [14:0] shift4;
-    logic [14:0] shift2;
-    logic [14:0] shift1;
+    logic [14:0] leading;
     logic [3:0]  zeros;
+    logic [5:0]  mantissa;
 
     if (TwoPass && s + COST_WIDTH < CostSlots) begin : g_shared
       assign slot_upper = second_pass ? upper[s + COST_WIDTH] : upper[s];
@@ -198,15 +196,22 @@ module cost_generator
     assign above_maximum = !difference[16] && difference[15];
     assign gap = difference[14:0];
 
-    // leading one to bit 14
-    assign zeros[3] = gap[14:7] == 8'd0;
-    assign shift8 = zeros[3] ? gap << 8 : gap;
-    assign zeros[2] = shift8[14:11] == 4'd0;
-    assign shift4 = zeros[2] ? shift8 << 4 : shift8;
-    assign zeros[1] = shift4[14:13] == 2'd0;
-    assign shift2 = zeros[1] ? shift4 << 2 : shift4;
-    assign zeros[0] = !shift2[14];
-    assign shift1 = zeros[0] ? shift2 << 1 : shift2;
+    // leading one and the six bits below it, found side by side rather than by a shift chain
+    always_comb begin
+      for (int j = 0; j < 15; j++) begin
+        leading[j] = gap[j] && (gap >> (j + 1)) == '0;
+      end
+      zeros = '0;
+      mantissa = '0;
+      for (int j = 0; j < 15; j++) begin
+        zeros |= {4{leading[j]}} & 4'(14 - j);
+        for (int t = 0; t < 6; t++) begin
+          if (j - 1 - t >= 0) begin
+            mantissa[5 - t] |= leading[j] && gap[j - 1 - t];
+          end
+        end
+      end
+    end
 
     // clamped gaps: 4 normalises to (12, 0) and 32767 to (0, 63)
     always_ff @(posedge stage_clk) begin
@@ -219,7 +224,7 @@ module cost_generator
         stage_mantissa[s] <= 6'h3f;
       end else begin
         stage_zeros[s] <= zeros;
-        stage_mantissa[s] <= shift1[13:8];
+        stage_mantissa[s] <= mantissa;
       end
     end
   end
