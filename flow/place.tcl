@@ -1,0 +1,202 @@
+# Scan flop swap, placement and setup repair of cdf_emulator
+source flow/config.tcl
+set_thread_count $::env(THREADS)
+
+set out_dir $build_dir/place
+file mkdir $out_dir
+
+foreach lef [cell_lefs] {
+  read_lef $lef
+}
+foreach lib [concat [corner_libs SS] [macro_libs]] {
+  read_liberty $lib
+}
+read_db $build_dir/floorplan/$design.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# scan flops
+# Each plain flop becomes the kit's scan flop of its size and flavor. The
+# scan input takes the flop's own output until the chains are stitched, which
+# loads it as a chain will; the enable goes to scan_enable. Flops with an
+# asynchronous reset (the reset synchronizers) have no scan twin and stay.
+set scan_enable [[$block findBTerm scan_enable] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  dict for {plain scan} $scan_swap {
+    if {![regexp "^${plain}_ASAP7_75t_(\\w+)$" $master -> suffix]} continue
+    set name [$inst getName]
+    set origin [$inst getOrigin]
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block [$db findMaster ${scan}_ASAP7_75t_$suffix] $name]
+    $inst setOrigin {*}$origin
+    $inst setOrient $orient
+    $inst setPlacementStatus $status
+    dict for {pin net} $nets {
+      [$inst findITerm $pin] connect $net
+    }
+    [$inst findITerm SI] connect [dict get $nets QN]
+    [$inst findITerm SE] connect $scan_enable
+    incr swapped
+  }
+}
+check_supplies
+puts "scan flops: $swapped swapped"
+
+# constraints
+# A name in the SDC that matches nothing is only a warning to the timer: catch it here.
+utl::teeStringBegin
+read_sdc flow/constraints/func.sdc
+set sdc_log [utl::teeStringEnd]
+foreach line [split $sdc_log "\n"] {
+  if {[regexp {not found|matches nothing|no .* matched} $line]} {
+    error "constraint matches nothing: $line"
+  }
+}
+
+# The flow leaves scan_enable free, so that repair builds its tree and hold
+# repair sees the shift paths. It settles between shift and capture, so half
+# a shift cycle bounds it here; sign-off holds it by case analysis in each mode.
+unset_case_analysis [get_ports scan_enable]
+set_input_delay 0 -clock core_clk [get_ports scan_enable]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_enable]
+set_false_path -hold -from [get_ports scan_enable]
+
+# Clock nets are estimated on M5, not on the platform's average, which is
+# nearer M2's resistance.
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+# The platform bars scan flops from synthesis only; placement may resize them.
+set_dont_use [get_lib_cells $dont_use]
+unset_dont_use [get_lib_cells SDFH*]
+
+# placement
+set start [clock seconds]
+proc elapsed {step} {
+  global start
+  puts [format "%s done at %d s" $step [expr {[clock seconds] - $start}]]
+}
+# One timing-driven reweighting, late in the spreading: an early one rebuffers
+# the whole netlist on a crude placement and took most of the run.
+global_placement -timing_driven -timing_driven_net_reweight_overflow $timing_reweight_overflow -density $place_density
+elapsed global_placement
+estimate_parasitics -placement
+repair_design
+elapsed repair_design
+repair_timing -setup
+elapsed repair_timing
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+elapsed detailed_placement
+check_supplies
+write_db $out_dir/$design.odb
+
+# reports
+estimate_parasitics -placement
+set report [open $out_dir/place.txt w]
+
+proc note {text} {
+  global report
+  puts $text
+  puts $report $text
+}
+
+# Endpoints left without a check, or clocks and inputs without a definition, stop the flow.
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup_log [string trim [utl::teeStringEnd]]
+if {$setup_log ne ""} {
+  error "check_setup:\n$setup_log"
+}
+utl::teeStringBegin
+check_setup -verbose -no_input_delay -no_output_delay
+set delay_log [utl::teeStringEnd]
+foreach line [split $delay_log "\n"] {
+  set port [string trim $line]
+  if {$port eq "" || [string match Warning* $port]} continue
+  set known 0
+  foreach pattern $undelayed_inputs {
+    if {[string match $pattern $port]} {
+      set known 1
+    }
+  }
+  if {!$known} {
+    error "port $port has no delay"
+  }
+}
+
+note "timing at SS with OCV derates and uncertainty, estimated placement parasitics"
+# A path end lives only until the next search, so each is read at once.
+foreach clock {core_clk fabric_clk} {
+  set worst [lindex [find_timing_paths -path_group $clock -path_delay max -group_path_count 1] 0]
+  set slack [get_property $worst slack]
+  set from [get_full_name [get_property $worst startpoint]]
+  set to [get_full_name [get_property $worst endpoint]]
+  set total 0.0
+  set failing 0
+  foreach path [find_timing_paths -path_group $clock -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [get_property $path slack]}]
+    incr failing
+  }
+  set hold [get_property [lindex [find_timing_paths -path_group $clock -path_delay min -group_path_count 1] 0] slack]
+  note [format "  %-10s setup WNS %8.1f ps  TNS %10.1f ps  failing endpoints %6d  hold WNS %8.1f ps" \
+    $clock $slack $total $failing $hold]
+  note "    worst from $from to $to"
+}
+set bounded [find_timing_paths -path_group [list {path delay}] -path_delay max -group_path_count 1]
+if {[llength $bounded]} {
+  note [format "  crossings, resets and scan enable, worst slack against their bound %8.1f ps" [get_property [lindex $bounded 0] slack]]
+}
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} > $out_dir/setup_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.txt
+set electrical [open $out_dir/electrical.txt]
+set violations [regexp -all -line {(VIOLATED)} [read $electrical]]
+close $electrical
+note "slew, capacitance and fanout violations: $violations"
+
+set cell_area 0.0
+set macro_area 0.0
+set counts {}
+set total_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  incr total_cells
+  foreach vt $vt_flavors {
+    if {[string match *_ASAP7_75t_[dict get $vt_suffix $vt] [$master getName]]} {
+      dict incr counts $vt
+    }
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / 1e6}]
+note [format "utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2)" \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+note "cells $total_cells (taps aside)"
+foreach vt $vt_flavors {
+  set count [expr {[dict exists $counts $vt] ? [dict get $counts $vt] : 0}]
+  note [format "  %-5s %6d  %.1f%%" $vt $count [expr {100.0 * $count / $total_cells}]]
+}
+close $report
+
+write_def $out_dir/$design.def
+
+# picture
+exec $::env(PYTHON_EXE) flow/layout_image.py $out_dir/$design.def $out_dir/$design.png 1200 420 {*}[cell_lefs]
