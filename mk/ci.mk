@@ -4,6 +4,6 @@
 bench-signoff:
 	signoff run signoff/cdf_emulator.toml --only lock,design,bench,mutants
 
-test: model-test cases-check bench-signoff
+test: model-test cases-check reset-xcheck bench-signoff
 
 ci: test flow-ci

@@ -196,7 +196,7 @@ module ahb_slave (
     // the gate opens in reset so that the synchronous clear reaches the word
     clock_gate u_staging_gate (
       .clk         (clk),
-      .enable      ((write_staging && (write_word == word)) || !rst_n),
+      .enable      ((write_staging && (write_word == 3'(word))) || !rst_n),
       .test_enable (scan_enable),
       .gated_clk   (staging_clock[word])
     );

@@ -102,6 +102,9 @@ module context_store
   // sources.
   logic [SmallProbs:0][3:0] small_selected;
   logic [LargeProbs:0]      large_selected;
+  logic [4*SmallProbs+3:0]  small_selected_bits;
+
+  assign small_selected_bits = small_selected;
 
   for (genvar g = 0; g <= SmallProbs; g++) begin : g_small_select
     (* keep *)
@@ -124,7 +127,7 @@ module context_store
     read_context[LargeCountLsb +: CountBits] = {CountBits{large_selected[LargeProbs]}} & large_read_data[LargeCountLsb +: CountBits];
     for (int b = 0; b < 4; b++) begin
       for (int i = 0; i < SmallProbs; i++) begin
-        read_context[i*ProbBits +: ProbBits] |= {ProbBits{small_selected[i][b]}} & small_read_data[b][i*ProbBits +: ProbBits];
+        read_context[i*ProbBits +: ProbBits] |= {ProbBits{small_selected_bits[4*i + b]}} & small_read_data[b][i*ProbBits +: ProbBits];
       end
       read_context[LargeCountLsb +: CountBits] |= {CountBits{small_selected[SmallProbs][b]}} & small_read_data[b][SmallCountLsb +: CountBits];
     end
@@ -139,7 +142,7 @@ module context_store
     end
     for (int i = 0; i < SmallProbs; i++) begin
       for (int b = 0; b < 4; b++) begin
-        read_count_high[i] |= {2{small_selected[i][b]}} & small_read_data[b][SmallCountLsb + 4 +: 2];
+        read_count_high[i] |= {2{small_selected_bits[4*i + b]}} & small_read_data[b][SmallCountLsb + 4 +: 2];
       end
     end
   end
