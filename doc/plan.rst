@@ -12,7 +12,7 @@ out as bands running west to east. A small AHB-Lite slave on the fabric clock
 loads the default tables and runs frames.
 
 What is seen at the ports and registers, the arithmetic and the frame, tile
-and host rules are specified in the interface specification (interface.rst).
+and host rules are specified in the Interface of cdf_emulator.
 This page explains how the design meets them, and derives the floorplan,
 clocking, power and budgets. Figures measured on the built design are kept
 with their runs in runs/, and every figure below that rests on the macros'
@@ -276,7 +276,13 @@ them flip-flops, near 7,500 um² with scan. The macros take 9,011 um²
   rounded to 309 x 103 um (51.9%).
 
 The outline is fixed at RTL freeze from the synthesized cell area, and the
-figure then used is recorded in runs/.
+figure then used is recorded in runs/. The floorplan stage derives it from
+each synthesis. The first synthesis of the full RTL gave 47,100 cells at
+``COST_WIDTH`` = 16, so the generator keeps its planned width, the nearest
+to 50,000 in the accepted range. With the RTL of the trial netlist it gives
+6,390 um² of cells, 782 um² more for the scan flops and the macros' 9,011
+um², hence a core of 306.18 x 102.06 um (51.8%) in a die of 310.50 x 106.38
+um (runs/ trial netlist record).
 
 Macros
 ~~~~~~
@@ -356,9 +362,9 @@ Pins and layers
 
 Signal routing uses M1 to M7. M8 and M9 belong to the chip grid. The cost
 buses run on M6 (with M4 for the short ends at the pins) and cross the saved
-store over its macros. The bus plan (bus_plan.rst) gives each station's
-placed position and each bus's layers, and a project script holds the placed
-design to it.
+store over its macros. The bus plan, written with the routed design, gives
+each station's placed position and each bus's layers, and a project script
+holds the placed design to it. Neither exists yet.
 
 Clocks
 ------

@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is one run of the flow on the full design at eight threads. Timing
+is at SS with 5% OCV and ideal clocks; through placement it uses estimated
+wires. Overflow and DRC columns stay empty until a run reaches routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - core WNS (ps)
+     - core TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells, utilization
+     - record
+   * - 1, first placement
+     - placement
+     - -263.0
+     - -10,810.5
+     - -8.6
+     -
+     -
+     - 49,383, 53.3%
+     - 01_first_placement
+   * - 2, scan enable buffered, no setup repair
+     - placement
+     - -543.4
+     - -25,516.6
+     - -7.7
+     -
+     -
+     - 51,382, 54.3%
+     - 02_setup_repair
+   * - 3, setup repair at placement
+     - placement
+     - -5.7
+     - -12.0
+     - -7.0
+     -
+     -
+     - 51,672, 54.5%
+     - 02_setup_repair
+   * - 4 to 8, update loop attempts 1 to 5
+     - placement
+     - -610.4 to -5.7
+     -
+     -
+     -
+     -
+     - see record
+     - 03_update_loop
+   * - 9, trial netlist
+     - placement
+     - -14.8
+     - -148.1
+     - -5.8
+     -
+     -
+     - 49,501, 54.0%
+     - 04_trial_netlist

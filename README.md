@@ -1,0 +1,76 @@
+# cdf_emulator
+
+`cdf_emulator` replays the AV1 entropy coder's symbols for two tiles at once,
+so that mode decision prices its choices with the probabilities the entropy
+coder will really use. Each lane takes one symbol a cycle on the west edge,
+adapts the named probability array exactly as the AV1 coder does, and sends
+a 204-bit message with the cost of every symbol of that array on the east
+edge. A host on an AHB-Lite port loads the default tables and runs frames.
+It is a flat ASAP7 block at 800 MHz (SS), about 50,000 cells and 20 SRAM
+macros.
+
+![placed layout](runs/images/placement_trial.png)
+
+The design is **not signed off**. It has been taken through placement at
+full size (global placement, buffering, setup repair and legalization); scan
+stitching, clock tree, routing and the full sign-off run come next.
+
+## Targets and measured results
+
+Figures from the placement run are at SS with 5% OCV, 10% on the
+typical-only macros, the specified uncertainties, ideal clocks and estimated
+wires; everything through the macros is an estimate. Runs are listed in
+[runs/](runs/runs.rst).
+
+| target | specification | measured | source |
+|---|---|---|---|
+| throughput | 1 symbol per lane per cycle | 1.0 | bench `+test=workload` on RTL, FIGURE lane_symbols_per_cycle, commit ee4d864 |
+| latency, accept to message | at most 10 core cycles | 9 (both lanes) | bench on RTL, FIGURE latency_cycles, commit ee4d864 |
+| core_clk setup, SS | slack >= 0 at 1.25 ns | -14.8 ps on 27 endpoints at placement (5% of the period allowed at this stage) | runs/ trial netlist, commit ee4d864 |
+| fabric_clk setup, SS | slack >= 0 at 2.5 ns | +547.6 ps at placement | runs/ trial netlist, commit ee4d864 |
+| hold, SS and FF | slack >= 0 | not yet run (after the clock tree) | |
+| SLVT share | at most 32% of cells | 3.5% (1,736 of 49,501) | runs/ trial netlist, floorplan check |
+| starting utilization | 52% | 51.8% (54.0% after placement) | runs/ trial netlist, floorplan check |
+| outline | 3:1, west to east | core 306.18 x 102.06 um, die 310.50 x 106.38 um | runs/ trial netlist |
+| cells | about 50,000 | 46,242 synthesized, 49,501 placed (taps aside) | runs/ trial netlist |
+| static IR drop | at most 3% per rail | not yet run | |
+| DRC, LVS, antennas | clean | not yet run | |
+| mutants | 85% of 30, 70% of 20 | no survivor in the draw | signoff `--only mutants`, commit ee4d864 |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is the project's
+sign-off and judges everything that the flow builds, and Yosys (with
+read_slang), OpenROAD, Verilator, KLayout and Python 3 with pytest. The
+ASAP7 platform files are used where they lie under `$FLOW_HOME`; none is
+copied here. `make model` needs rumur and installs it with apt if missing.
+
+## Running
+
+| command | what it does |
+|---|---|
+| `make test` | model tests, case check, the four-state reset check, and `signoff run --only lock,design,bench,mutants` |
+| `make ci` | `make test`, then the flow through placement with its checks and `signoff run --early` |
+| `make bench` | the testbench's twelve runs under Verilator, for quick local use |
+| `make reset-xcheck` | the four-state reset check of the RTL in Icarus |
+| `make model` | the two Murphi models and their negative variants (outside CI) |
+| `make synth`, `make floorplan`, `make place` | the flow stages; each reruns only when the content of its inputs changes |
+| `make lane-unit`, `make core-unit`, `make fabric-unit` | unit benches of the lane, the context copy and the fabric side |
+
+The test command is `make ci`. Results go to `build/`, which is best made a
+link to a cache folder; every result there is rebuilt from the committed
+files.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; macros, clock gates and synchronizers behind wrappers |
+| tb/ | the self-checking testbench, and simulation models of the three macros |
+| model/ | the bit-exact Python reference model, its tests, and the Murphi models |
+| tests/ | the case generator, its committed cases, and unit benches |
+| flow/ | Yosys and OpenROAD scripts, one per stage, and the SDC by mode |
+| scripts/ | the floorplan and scan check |
+| signoff/ | the sign-off configuration and the specification's limits |
+| doc/ | the plan, the interface specification and the design review |
+| runs/ | the table of runs and a record of each run that decided something |
