@@ -178,6 +178,8 @@ module cdf_emulator_tb;
 
   host_step_t host_steps [$];
   bit lane_gated [Lanes];
+  // I steps: symbols offered after exactly one idle cycle, by their place in the file
+  bit idle_before [Lanes][int];
 
   function automatic string strip(input string text);
     int first;
@@ -301,12 +303,16 @@ module cdf_emulator_tb;
             step.mask = fields[3].atohex();
           end
         end
-        "G", "M": begin
+        "G", "M", "I": begin
           ok = fields.size() == 3 && is_decimal(fields[1]) && is_decimal(fields[2]) && fields[1].atoi() < Lanes;
           if (ok) begin
             step.lane = fields[1].atoi();
             step.count = fields[2].atoi();
             if (step.op == "G") lane_gated[step.lane] = 1'b1;
+            if (step.op == "I") begin
+              ok = step.count > 0;
+              idle_before[step.lane][step.count] = 1'b1;
+            end
           end
         end
         "D": begin
@@ -346,6 +352,7 @@ module cdf_emulator_tb;
       message_words[lane] = words;
       message_starts[lane] = starts;
       lane_gated[lane] = 1'b0;
+      idle_before[lane].delete();
     end
     load_host({case_dir, "/host.txt"});
 
@@ -465,6 +472,8 @@ module cdf_emulator_tb;
   int outstanding_max [Lanes];
   int latency_samples [Lanes];
   realtime last_progress = 0.0;
+  int idle_symbol [Lanes];
+  longint idle_after_edge [Lanes];
 
   // throughput window
   bit window_started [Lanes];
@@ -514,6 +523,8 @@ module cdf_emulator_tb;
       start_pending[lane] = 1'b0;
       ready_low_until[lane] = 0;
       ready_held[lane] = 1'b0;
+      idle_symbol[lane] = -1;
+      idle_after_edge[lane] = 0;
     end
   end
 
@@ -556,6 +567,7 @@ module cdf_emulator_tb;
       start_pending[lane] = 1'b0;
       ready_low_until[lane] = 0;
       ready_held[lane] = 1'b0;
+      idle_symbol[lane] = -1;
     end
   endtask
 
@@ -603,6 +615,11 @@ module cdf_emulator_tb;
       // symbol accepted
       accepted = sym_valid[lane] && sym_ready[lane];
       if (accepted && !moved) begin
+        if (idle_before[lane].exists(symbol_next[lane])
+            && (idle_symbol[lane] != symbol_next[lane] || core_edge != idle_after_edge[lane] + 2)) begin
+          fail($sformatf("lane %0d symbol %0d: accepted %0d cycles after symbol %0d, not after exactly one idle cycle",
+                         lane, symbol_next[lane], core_edge - idle_after_edge[lane], symbol_next[lane] - 1));
+        end
         accept_edges[lane].push_back(core_edge);
         accept_single[lane].push_back(single_pass(sym_data[lane]));
         accept_tile_start[lane].push_back(sym_data[lane][20]);
@@ -663,6 +680,18 @@ module cdf_emulator_tb;
         offer = symbol_next[lane] < symbol_segment_end(lane)
                 && symbol_next[lane] - symbol_starts[lane][segment] < symbol_release[lane];
         if (offer && random_gaps && next_random() % 8 == 0) offer = 1'b0;
+
+        // An I step holds valid low for the one cycle after the symbol before is taken, so that the
+        // pipeline sees a bubble between them and not a longer gap.
+        if (offer && idle_before[lane].exists(symbol_next[lane]) && idle_symbol[lane] != symbol_next[lane]) begin
+          if (!accepted || moved) begin
+            fail($sformatf("lane %0d symbol %0d: the idle cycle does not follow symbol %0d", lane,
+                           symbol_next[lane], symbol_next[lane] - 1));
+          end
+          idle_symbol[lane] = symbol_next[lane];
+          idle_after_edge[lane] = core_edge;
+          offer = 1'b0;
+        end
         sym_valid[lane] <= offer;
         sym_data[lane] <= offer ? symbol_words[lane][symbol_next[lane]] : random_symbol();
         if (offer && symbol_next[lane] == symbol_words[lane].size() - 1 && !window_ended[lane]) begin
@@ -1064,6 +1093,7 @@ module cdf_emulator_tb;
         ahb_drain();
         symbol_release[step.lane] = step.count;
       end
+      "I": ;
       "M": begin
         ahb_drain();
         while (message_next[step.lane] - message_starts[step.lane][segment] < step.count) @(posedge core_clk);
@@ -1085,7 +1115,7 @@ module cdf_emulator_tb;
     case (step.op)
       "W", "E": return $sformatf("%s %03h %08h", step.op, step.address, step.data);
       "R", "P": return $sformatf("%s %03h %08h %08h", step.op, step.address, step.data, step.mask);
-      "G", "M": return $sformatf("%s %0d %0d", step.op, step.lane, step.count);
+      "G", "M", "I": return $sformatf("%s %0d %0d", step.op, step.lane, step.count);
       "X": return $sformatf("X %s %0d", step.core_domain ? "core" : "fabric", step.count);
       default: return $sformatf("%s %0d", step.op, step.count);
     endcase

@@ -238,6 +238,8 @@ class Case:
         self.rng = random.Random(seed)
         self.summary = summary
         self.steps = []
+        self.model_steps = set()
+        self.idles = []
         self.streams = [[[]], [[]]]
         self.outstanding = False
         self.poll(0, STATUS_CORE_RESET | STATUS_BUSY)
@@ -253,6 +255,12 @@ class Case:
     def new_segment(self):
         for lane in (0, 1):
             self.streams[lane].append([])
+
+    def offer_with_idles(self, lane, symbols, idles):
+        """Symbols with one idle cycle on the port before each place in idles, counted in symbols."""
+        start = self.offered(lane)
+        self.offer(lane, symbols)
+        self.idles += [(lane, start + place) for place in idles]
 
     # host steps
 
@@ -287,6 +295,18 @@ class Case:
         self.add("X", domain=domain, count=cycles)
         if domain == "fabric":
             self.outstanding = False
+
+    def fabric_reset_after_capture(self, captured, cycles):
+        """Fabric reset while the core runs a frame command that STATUS shows it has taken.
+
+        A command the core has taken runs to its end, but the model cannot cut a frame command
+        with a fabric reset. It is given the command's end just before the reset instead, which
+        no register that the case reads can tell apart.
+        """
+        self.poll(captured, captured)
+        self.model_steps.add(len(self.steps))
+        self.poll(0, STATUS_BUSY)
+        self.reset("fabric", cycles)
 
     # commands
 
@@ -362,7 +382,12 @@ class Case:
         for lane in (0, 1):
             files[f"lane{lane}_symbols.hex"] = segmented(streams[lane], lambda word: f"{word:06x}")
             files[f"lane{lane}_messages.hex"] = segmented(messages[lane], lambda m: m.hex())
-        lines = [f"# {self.name}: {self.summary}"] + [step.line() for step in self.steps]
+        lines = [f"# {self.name}: {self.summary}"]
+        if self.idles:
+            lines.append("# one idle cycle on the symbol port before these symbols")
+            lines += [f"I {lane} {count}" for lane, count in self.idles]
+        lines += [step.line() for number, step in enumerate(self.steps)
+                  if number not in self.model_steps]
         files["host.txt"] = "\n".join(lines) + "\n"
         return files
 
@@ -674,16 +699,30 @@ def case_saturation():
     def run(index, value, length):
         return [Symbol(index, value, arrays.alphabet[index]) for _ in range(length)]
 
+    # A, B, one idle cycle, B: the second B is read while the first B's update is written, and only
+    # the write-stage copy holds it.
+    def across_idle_cycle(pairs):
+        symbols = []
+        idles = []
+        for first, second in pairs:
+            symbols += [Symbol(first, 1, arrays.alphabet[first]), Symbol(second, 0, arrays.alphabet[second])]
+            idles.append(len(symbols))
+            symbols.append(Symbol(second, 1, arrays.alphabet[second]))
+        return symbols, idles
+
+    case.comment("both lanes open with A, B, an idle cycle and B again, on both classes of array")
     case.comment("lane 0: array 0 reaches a gap below 4 at update 624")
     lane_zero = run(0, 0, 660) + run(1, 3, 60) + run(2, 1, 80)
     lane_zero += run(1, 0, 35) + run(1, 3, 35) + run(3, 2, 40)
-    case.offer(0, tile(lane_zero, update=True, last=True))
+    opening, idles = across_idle_cycle(((1, 3), (513, 514), (2, 514), (513, 1)))
+    case.offer_with_idles(0, tile(opening + lane_zero, update=True, last=True), idles)
     case.comment("lane 1: array 512 reaches a gap below 4 at update 152, then distance 2 runs")
     lane_one = run(512, 15, 200) + run(512, 0, 40)
     for _ in range(40):
         lane_one += run(513, 7, 1) + run(514, 7, 1)
     lane_one += run(513, 15, 100) + run(2, 0, 60)
-    case.offer(1, tile(lane_one, last=True))
+    opening, idles = across_idle_cycle(((3, 1), (514, 513), (513, 2), (1, 514)))
+    case.offer_with_idles(1, tile(opening + lane_one, last=True), idles)
     case.frame_start()
     case.frame_end(update=True)
     case.drain()
@@ -852,6 +891,21 @@ def case_reset_fabric():
     case.drain()
     case.snapshot()
     case.read_back([0, 77, 550, 639])
+
+    case.comment("fabric reset while a FRAME_START that the core has taken still loads the lanes")
+    case.offer(0, tile(traffic(arrays, 40), last=True))
+    case.offer(1, tile(traffic(arrays, 40), update=True, last=True))
+    case.post(frame_start_word())
+    case.fabric_reset_after_capture(STATUS_FRAME_ACTIVE, 4)
+    case.error(REG_COMMAND, frame_end_word(True))
+    case.comment("BUSY holds until the load ends, so its acknowledge cannot answer FRAME_END")
+    case.poll(0, STATUS_BUSY)
+    case.frame_end(update=True)
+    case.poll(STATUS_HOLDS_UPDATE[1], STATUS_FLAGS | STATUS_LANES_OPEN)
+    case.comment("the TABLE_WRITE after them runs")
+    table = arrays.default_word(300, arrays.alphabet[300])
+    case.load_tables({300: table})
+    case.read_back([300, 550])
     return case
 
 
@@ -870,7 +924,7 @@ def case_abort():
     case.snapshot()
     case.write(REG_COMMAND, frame_start_word())
     case.read(REG_STATUS, STATUS_BUSY)
-    case.reset("core", 10)
+    case.reset("core", 4)
     case.new_segment()
     case.poll(RESULT_ABORTED << 1, STATUS_BUSY | STATUS_RESULT)
     case.poll(0, STATUS_CORE_RESET | STATUS_FRAME_ACTIVE | STATUS_LANES_OPEN)
