@@ -62,3 +62,12 @@ wires. Overflow and DRC columns stay empty until a run reaches routing.
      -
      - 49,501, 54.0%
      - 04_trial_netlist
+   * - 10, scan stitch and clock tree (not in CI)
+     - clock tree
+     - -10.9
+     - -33.5
+     - -52.3
+     - global route not finished
+     -
+     - 74,938 (16,924 hold buffers)
+     - 05_clock_tree_first

@@ -1,0 +1,14 @@
+# Clock tree and routing stages, after placement
+
+# The thread count is one of each stage's settings, since the results of
+# repair and routing can change with it.
+.PHONY: cts groute
+
+cts: place
+	$(call flow_stage,cts,$(FLOW_BUILD)/place/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/scan.tcl flow/cts.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,openroad -no_init -exit flow/cts.tcl)
+	@cat $(FLOW_BUILD)/cts/cts.txt
+
+# save_image draws off screen.
+groute: cts
+	$(call flow_stage,groute,$(FLOW_BUILD)/cts/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/groute.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,env QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/groute.tcl)
+	@cat $(FLOW_BUILD)/groute/groute.txt
