@@ -103,10 +103,10 @@ register is put in the floorplan below.
      - between the row and the centre line, toward its east end
    * - 4
      - second cost stage (log2 table, sixteen costs)
-     - east of the macro row (x 120 to 130)
+     - east of the macro row (x 173 and beyond)
    * - 5, 6, 7
      - bus stations
-     - along the lane's band, east of the saved store
+     - along the lane's band in the east half
    * - 8
      - cost queue head, drives ``cost*_valid`` and ``cost*_data``
      - east edge, in front of the lane's pins
@@ -284,6 +284,18 @@ to 50,000 in the accepted range. With the RTL of the trial netlist it gives
 um², hence a core of 306.18 x 102.06 um (51.8%) in a die of 310.50 x 106.38
 um (runs/ trial netlist record).
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ee4d864, the RTL of the trial netlist, which the
+first full pass to GDS took unchanged (runs/ first full pass record). The
+outline is fixed with it. Its 6,390 um² of synthesized cells, 782 um² more
+for the scan flops and the macros' 9,011 um² give, at 52% starting
+utilization and 3:1, a core of 306.18 x 102.06 um (31,249 um²) in a die of
+310.50 x 106.38 um (33,031 um²). A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit message and in
+runs/.
+
 Macros
 ~~~~~~
 
@@ -300,37 +312,42 @@ its taps.
    * - group
      - place (x in um)
      - arrangement
+   * - saved store, four-symbol arrays
+     - 2 to 19
+     - one fakeram_256x64 flush north, one flush south, at the west edge,
+       pins east into a 10 um channel in front of the larger RAMs
+   * - saved store, sixteen-symbol arrays
+     - 29 to 62
+     - one fakeram7_64x256 flush north, one flush south, pins east toward
+       the lanes, an 8.5 um gap on the centre line
    * - lane 0 store row
-     - 20 to 120, flush north
+     - 72 to 173, flush north
      - four mirrored pairs (MY and R0), each pair's pins facing a shared
        6 um channel, 3 um between pairs. Pairs from west: four-symbol banks
        0 and 1, sixteen-symbol macros 0 and 1, 2 and 3, four-symbol banks 2
        and 3, so the wide store sits nearest the update logic.
    * - lane 1 store row
-     - 20 to 120, flush south
+     - 72 to 173, flush south
      - the mirror image of lane 0 about the centre line (R180 and MX)
-   * - saved store, sixteen-symbol arrays
-     - 130 to 163
-     - one fakeram7_64x256 flush north, one flush south, pins west toward
-       the lanes, a 9.4 um gap on the centre line
-   * - saved store, four-symbol arrays
-     - 169 to 186
-     - one fakeram_256x64 flush north, one flush south, pins west into a
-       6 um channel between them and the larger RAMs
+
+The saved store first stood east of the lane rows (x 130 to 190), as a wall
+across the block with only its 8.5 um centre gap open below M5. Every bus
+from the update logic to the east half had to pass that gap or climb to M6,
+and global routing of the trial netlist left two thirds of its overflow over
+the column (runs/ clock tree record). At the west edge the column is crossed
+only by the 52 symbol pins' wires.
 
 Logic regions
 ~~~~~~~~~~~~~
 
-* West strip (x 0 to 20): both lanes' intakes and credit counters, in front
-  of their pins.
+* West gap (x 62 to 72): ``context_copy``, the saved store's select, and
+  both lanes' intakes and credit counters.
 * Centre band (between the two store rows): each lane's ``context_adapt``
   and first cost stage sit between its row and the centre line, lane 0 to
   the north, beside the macro pins.
-* East of the rows (x 120 to 130, and the centre gap of the saved store):
-  the second cost stages, ``context_copy`` and the saved store's select.
-* East half (x 186 to 309): the bus stations, the cost queues at the east
-  edge, and the AHB slave, its registers and the bridge at the north edge
-  near their pins.
+* East half (x 173 to 308): the second cost stages, the bus stations, the
+  cost queues at the east edge, and the AHB slave, its registers and the
+  bridge at the north edge near their pins.
 
 Lane 0 runs in the north half and lane 1 in the south half throughout, so
 each lane's bus stays in its own band.
@@ -357,21 +374,19 @@ Pins and layers
    * - north
      - ``ahb_*``, clocks, resets, scan (108 pins)
      - M5
-     - ``core_clk`` at the centre (x 154.5), the AHB pins over the east half
+     - ``core_clk`` at the centre (x 155.2), the AHB pins over the east half
        away from the macros
 
 Signal routing uses M1 to M7. M8 and M9 belong to the chip grid. The cost
-buses run on M6 (with M4 for the short ends at the pins) and cross the saved
-store over its macros. The bus plan, written with the routed design, gives
-each station's placed position and each bus's layers, and a project script
-holds the placed design to it. Neither exists yet.
+buses run on M4 and M6 through the east half. The bus plan (doc/bus_plan.rst)
+gives each station's placed position and each bus's layers, and a project
+script holds the placed and routed design to it.
 
 Clocks
 ------
 
-``core_clk`` enters at the north centre. Its root sits in the centre gap of
-the saved store, the geometric centre of the block, reached by a short
-vertical wire over the north RAM. The macros' clock pins hang on the same
+``core_clk`` enters at the north centre, over the east end of lane 0's row,
+and the tree builder sets its root near the centre of the registers. The macros' clock pins hang on the same
 register tree as the flops, not on a separate macro tree, so the update loop
 sees macro and register clocks from one balanced tree. The port registers
 (intake, ready, queue heads) are kept near the tree's mean insertion delay,

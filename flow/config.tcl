@@ -87,7 +87,10 @@ set lane_patterns {*lane0* *lane1*}
 set large_store_pattern *large*
 set saved_small_master fakeram_256x64
 set saved_large_master fakeram7_64x256
-set saved_store_west 130.0
+# The saved store's column stands at the west edge; the channel lies between
+# its two pairs, the gap between it and the lane rows holds the copy and intake logic.
+set saved_store_channel 10.0
+set saved_store_lane_gap 10.0
 
 # pins
 set west_pin_layers {M4 M6}

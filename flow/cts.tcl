@@ -1,5 +1,6 @@
 # Scan chains, clock trees and timing repair of cdf_emulator
 source flow/config.tcl
+source flow/timing.tcl
 set_thread_count $::env(THREADS)
 
 set out_dir $build_dir/cts
@@ -29,38 +30,12 @@ proc count_cells {} {
   return [llength [[ord::get_db_block] getInsts]]
 }
 
-# A name in the SDC that matches nothing is only a warning to the timer: catch it here.
-proc read_checked {file} {
-  utl::teeStringBegin
-  read_sdc $file
-  set log [utl::teeStringEnd]
-  foreach line [split $log "\n"] {
-    if {[regexp {not found|matches nothing|no .* matched} $line]} {
-      error "constraint in $file matches nothing: $line"
-    }
-  }
-}
-
-# The functional SDC does not read the scan ports' file yet, so it is read
-# here once the chains drive the ports. scan_enable stays free, as in
-# placement, so that hold repair sees the shift paths; half a shift cycle
-# bounds it, and sign-off holds it by case analysis in each mode.
-proc read_constraints {} {
-  read_checked flow/constraints/func.sdc
-  if {[llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}]]]} {
-    read_checked flow/constraints/scan_ports.sdc
-  }
-  unset_case_analysis [get_ports scan_enable]
-  set_input_delay 0 -clock core_clk [get_ports scan_enable]
-  set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_enable]
-  set_false_path -hold -from [get_ports scan_enable]
-}
-read_constraints
+read_flow_constraints
 
 # scan chains
 set cells_placed [count_cells]
 source flow/scan.tcl
-read_constraints
+read_flow_constraints
 elapsed scan
 
 # Clock nets are estimated on M5, not on the platform's average, which is
@@ -192,14 +167,98 @@ foreach entry $macro_clocks {
   incr macro_buffers
 }
 
+# Port budgets count from the built tree once the constraints are read again.
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+
+# clock gate balance
+# The tree builder puts the clock gates on a tree of their own, balanced so
+# poorly that the registers behind them were clocked about 250 ps ahead of
+# the others. Each round sets one more buffer in front of every gate whose
+# registers still arrive early against the ungated ones of their clock.
+proc gate_of {net} {
+  global gate_cache
+  set name [$net getName]
+  if {[info exists gate_cache($name)]} {
+    return $gate_cache($name)
+  }
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gate $inst
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set gate [gate_of [[$inst findITerm A] getNet]]
+    }
+  }
+  set gate_cache($name) $gate
+  return $gate
+}
+
+proc gate_deficits {clock} {
+  global gate_cache
+  array unset gate_cache
+  set free_sum 0.0
+  set free_count 0
+  set sums {}
+  set counts {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set gate [gate_of [[sta::sta_to_db_pin $pin] getNet]]
+    if {$gate eq ""} {
+      set free_sum [expr {$free_sum + $arrival}]
+      incr free_count
+    } else {
+      dict set sums $gate [expr {([dict exists $sums $gate] ? [dict get $sums $gate] : 0.0) + $arrival}]
+      dict incr counts $gate
+    }
+  }
+  set free_mean [expr {$free_sum / $free_count}]
+  set deficits {}
+  dict for {gate sum} $sums {
+    dict set deficits $gate [expr {$free_mean - $sum / [dict get $counts $gate]}]
+  }
+  return $deficits
+}
+
+set gate_delay_cell BUFx4_ASAP7_75t_$primary_suffix
+set gate_delays 0
+set gate_step 20.0
+for {set round 0} {$round < 16} {incr round} {
+  set added 0
+  set worst 0.0
+  foreach clock {core_clk fabric_clk} {
+    dict for {gate deficit} [gate_deficits $clock] {
+      set worst [expr {max($worst, $deficit)}]
+      if {$deficit < $gate_step / 2} continue
+      set clock_pin [$gate findITerm CLK]
+      set feed [$clock_pin getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_delay_cell] gate_delay_buffer_$gate_delays]
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block gate_delay_$gate_delays]
+      $net setSigType CLOCK
+      $clock_pin disconnect
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $clock_pin connect $net
+      incr gate_delays
+      incr added
+    }
+  }
+  puts [format "gate balance round %d: worst deficit %.1f ps, %d buffers added" $round $worst $added]
+  if {$added == 0} break
+  estimate_parasitics -placement
+}
+elapsed "clock gate balance"
+
 estimate_parasitics -placement
 repair_clock_nets
 set cells_clock [count_cells]
 elapsed repair_clock_nets
-
-# Port budgets count from the built tree once the constraints are read again.
-set ::clock_tree_built 1
-read_constraints
 estimate_parasitics -placement
 
 # repair
@@ -227,53 +286,9 @@ proc note {text} {
 }
 
 note "timing at SS and FF with OCV derates and uncertainty, propagated clocks, estimated placement parasitics"
-# A path end lives only until the next search, so each is read at once.
-proc worst {clock delay corner} {
-  set paths [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner -group_path_count 1]
-  if {[llength $paths] == 0} {
-    error "no $delay path in $clock at $corner"
-  }
-  return [get_property [lindex $paths 0] slack]
-}
-proc total {clock delay corner} {
-  set sum 0.0
-  set count 0
-  foreach path [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner \
-                  -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
-    set sum [expr {$sum + [get_property $path slack]}]
-    incr count
-  }
-  return [list $sum $count]
-}
-foreach clock {core_clk fabric_clk} {
-  lassign [total $clock max slow] setup_tns setup_failing
-  lassign [total $clock min slow] hold_tns_slow hold_failing_slow
-  lassign [total $clock min fast] hold_tns_fast hold_failing_fast
-  note [format "  %-10s setup SS WNS %8.1f ps TNS %9.1f ps (%d)  hold SS WNS %7.1f ps TNS %8.1f ps (%d)  hold FF WNS %7.1f ps TNS %8.1f ps (%d)" \
-    $clock [worst $clock max slow] $setup_tns $setup_failing \
-    [worst $clock min slow] $hold_tns_slow $hold_failing_slow \
-    [worst $clock min fast] $hold_tns_fast $hold_failing_fast]
-}
-set bounded [find_timing_paths -path_group [list {path delay}] -path_delay max -scenes slow -group_path_count 1]
-if {[llength $bounded]} {
-  note [format "  crossings, resets and scan enable, worst slack against their bound %8.1f ps" [get_property [lindex $bounded 0] slack]]
-}
-
-# Insertion delay and slew at every register clock pin, macros included, at SS.
+timing_summary $out_dir
 note "clock tree at SS (latency from the port, slew at the clock pins)"
-foreach clock {core_clk fabric_clk} {
-  set arrivals {}
-  set slews {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    lappend arrivals [get_property $pin arrival_max_rise]
-    lappend slews [get_property $pin slew_max]
-  }
-  set low [tcl::mathfunc::min {*}$arrivals]
-  set high [tcl::mathfunc::max {*}$arrivals]
-  set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
-  note [format "  %-10s %5d sinks  insertion %6.1f to %6.1f ps, mean %6.1f  spread %5.1f ps  slew at most %5.1f ps" \
-    $clock [llength $arrivals] $low $high $mean [expr {$high - $low}] [tcl::mathfunc::max {*}$slews]]
-}
+clock_summary
 utl::teeStringBegin
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
@@ -281,14 +296,7 @@ set skew_log [utl::teeStringEnd]
 puts $report $skew_log
 
 note "cells: $cells_placed placed, [expr {$cells_scan - $cells_placed}] for scan, [expr {$cells_tree - $cells_scan}] by the tree builder,\
- $macro_buffers macro clock buffers, [expr {$cells_clock - $cells_tree - $macro_buffers}] by clock-net repair, [expr {$cells_setup - $cells_clock}] by setup repair,\
+ $macro_buffers macro clock buffers, $gate_delays before clock gates, [expr {$cells_clock - $cells_tree - $macro_buffers - $gate_delays}] by clock-net repair, [expr {$cells_setup - $cells_clock}] by setup repair,\
  [expr {$cells_hold - $cells_setup}] by hold repair, [count_cells] now"
 
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} > $out_dir/setup_paths.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} > $out_dir/hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.txt
-set electrical [open $out_dir/electrical.txt]
-set violations [regexp -all -line {(VIOLATED)} [read $electrical]]
-close $electrical
-note "slew, capacitance and fanout violations: $violations"
 close $report

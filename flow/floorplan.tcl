@@ -141,6 +141,30 @@ proc place_at {inst x y orient} {
   $inst setPlacementStatus LOCKED
 }
 
+# saved store column
+# The column stands flush with the west edge, so that no wall of macros splits
+# the lanes' datapath on its way east: placed east of the lane rows, with 8.5 um
+# between its stacked 64x256 macros, it took two thirds of a global route's
+# overflow. The 256x64 pair stands at the edge, the 64x256 pair east of it
+# across a channel, nearest the lanes that it loads; all four face their pins
+# east, toward the lanes and the copy logic.
+set large_master [$db findMaster $saved_large_master]
+set small_master [$db findMaster $saved_small_master]
+set large_width [expr {double([$large_master getWidth]) / $dbu}]
+set large_height [expr {double([$large_master getHeight]) / $dbu}]
+set small_width [expr {double([$small_master getWidth]) / $dbu}]
+set small_height [expr {double([$small_master getHeight]) / $dbu}]
+set small_x $core_llx
+set column_x [expr {$small_x + $small_width + $saved_store_channel}]
+lassign [by_name $saved_small] north south
+place_at $north $small_x [expr {$core_ury - $small_height - $track_pitch}] MY
+place_at $south $small_x $core_lly R180
+lassign [by_name $saved_large] north south
+place_at $north $column_x [expr {$core_ury - $large_height - $track_pitch}] MY
+place_at $south $column_x $core_lly R180
+set column_east [expr {$column_x + $large_width}]
+note [format "saved store: x %.2f to %.2f um" $small_x $column_east]
+
 # lane rows
 # Each pair faces its pins across a shared channel: the west macro is mirrored
 # so its pins point east. Lane 1 is lane 0 mirrored about the centre line.
@@ -148,7 +172,7 @@ set regfile [$db findMaster fakeregfile_128x64]
 set regfile_width [expr {double([$regfile getWidth]) / $dbu}]
 set regfile_height [expr {double([$regfile getHeight]) / $dbu}]
 set pair_gap [expr {2 * $macro_halo}]
-set row_west [expr {$core_llx + 20.0}]
+set row_west [expr {$column_east + $saved_store_lane_gap}]
 foreach lane {0 1} row $lane_rows {
   if {$lane == 0} {
     set y [expr {$core_ury - $regfile_height - $track_pitch}]
@@ -164,26 +188,9 @@ foreach lane {0 1} row $lane_rows {
     place_at $east $x $y [lindex $orients 1]
     set x [expr {$x + $regfile_width + $pair_gap}]
   }
-  note [format "lane %d row: x %.2f to %.2f um, y %.2f" $lane $row_west [expr {$x - $pair_gap}] $y]
+  set row_east [expr {$x - $pair_gap}]
+  note [format "lane %d row: x %.2f to %.2f um, y %.2f" $lane $row_west $row_east $y]
 }
-
-# saved store column
-# The 64x256 pair stands west, nearest the lanes that it loads, the 256x64 pair
-# east of it across a channel; both face their pins west.
-set large_master [$db findMaster $saved_large_master]
-set small_master [$db findMaster $saved_small_master]
-set large_width [expr {double([$large_master getWidth]) / $dbu}]
-set large_height [expr {double([$large_master getHeight]) / $dbu}]
-set small_height [expr {double([$small_master getHeight]) / $dbu}]
-set column_x [expr {$core_llx + $saved_store_west}]
-set small_x [expr {$column_x + $large_width + 10.0}]
-lassign [by_name $saved_large] north south
-place_at $north $column_x [expr {$core_ury - $large_height - $track_pitch}] R0
-place_at $south $column_x $core_lly MX
-lassign [by_name $saved_small] north south
-place_at $north $small_x [expr {$core_ury - $small_height - $track_pitch}] R0
-place_at $south $small_x $core_lly MX
-note [format "saved store: x %.2f to %.2f um" $column_x [expr {$small_x + double([$small_master getWidth]) / $dbu}]]
 
 # legal macros
 set macros {}
@@ -313,13 +320,13 @@ foreach lane {0 1} {
   place_side east $east $east_pin_layers [expr {$centre - $east_pin_pitch * [llength $east] / 2}] $east_pin_pitch
 }
 
-# North pins stand east of the saved store, over the host interface; core_clk
-# enters at the centre.
+# North pins stand east of the lane rows and the centre, over the host
+# interface; core_clk enters at the centre.
 set north [concat fabric_clk fabric_rst_n \
   ahb_hsel [bus_order ahb_haddr*] [bus_order ahb_htrans*] ahb_hwrite [bus_order ahb_hsize*] \
   [bus_order ahb_hwdata*] ahb_hready ahb_hreadyout ahb_hresp [bus_order ahb_hrdata*] \
   core_rst_n scan_mode scan_enable [bus_order scan_in*] [bus_order scan_out*]]
-set north_start [expr {$small_x + double([$small_master getWidth]) / $dbu + 10.0}]
+set north_start [expr {max($row_east, $core_llx + $core_width / 2) + 10.0}]
 if {$north_start + $north_pin_pitch * [llength $north] > $core_urx} {
   error "north pins run past the core's east edge"
 }

@@ -74,9 +74,10 @@ set seconds [lmap inst [dict values $second_of] { $inst getName }]
 
 # chain order
 # Each core chain takes a strip of the core, west to east, with an equal
-# share of flops. Within a strip the chain runs south along the west half and
-# back north along the east half, in bands that alternate direction, so both
-# ends lie near the north edge where the scan pins are.
+# share of flops. Within a strip the flops behind one clock gate stay
+# together, so that few shift paths cross between branches of the tree, which
+# differ most in latency. Each such group runs south along its west half and
+# back north along its east half, in bands that alternate direction.
 set band_height 2.7
 proc centre {inst} {
   global dbu
@@ -144,9 +145,21 @@ dict for {clock count} $scan_chains_by_clock {
     incr taken [llength [lindex $unit 3]]
   }
   foreach strip $strips {
+    set groups {}
+    foreach unit $strip {
+      set clock_net [[[lindex $unit 3 0] findITerm CLK] getNet]
+      dict lappend groups [$clock_net getName] $unit
+    }
+    set keyed {}
+    dict for {net members} $groups {
+      set xs [lmap unit $members { lindex $unit 1 }]
+      lappend keyed [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $members]
+    }
     set chain {}
-    foreach unit [serpentine $strip] {
-      lappend chain {*}[lindex $unit 3]
+    foreach entry [lsort -real -index 0 $keyed] {
+      foreach unit [serpentine [lindex $entry 1]] {
+        lappend chain {*}[lindex $unit 3]
+      }
     }
     lappend chains [list $clock $chain]
   }

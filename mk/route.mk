@@ -2,13 +2,20 @@
 
 # The thread count is one of each stage's settings, since the results of
 # repair and routing can change with it.
-.PHONY: cts groute
+.PHONY: cts groute route final
 
 cts: place
-	$(call flow_stage,cts,$(FLOW_BUILD)/place/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/scan.tcl flow/cts.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,openroad -no_init -exit flow/cts.tcl)
+	$(call flow_stage,cts,$(FLOW_BUILD)/place/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/scan.tcl flow/timing.tcl flow/cts.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,openroad -no_init -exit flow/cts.tcl)
 	@cat $(FLOW_BUILD)/cts/cts.txt
 
 # save_image draws off screen.
 groute: cts
-	$(call flow_stage,groute,$(FLOW_BUILD)/cts/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/groute.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,env QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/groute.tcl)
+	$(call flow_stage,groute,$(FLOW_BUILD)/cts/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/groute.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,env QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/groute.tcl)
 	@cat $(FLOW_BUILD)/groute/groute.txt
+
+route: groute
+	$(call flow_stage,route,$(FLOW_BUILD)/groute/inputs.sha256 $(FLOW_COMMON) flow/route.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,openroad -no_init -exit flow/route.tcl)
+
+final: route
+	$(call flow_stage,final,$(FLOW_BUILD)/route/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/final.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.gds,env QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/final.tcl)
+	@cat $(FLOW_BUILD)/final/final.txt

@@ -177,7 +177,8 @@ result channel_blockages [expr {$channels > 0 && $covered == $channels}] \
   "$covered of $channels west-east channels between macros under a soft blockage $example"
 
 # Macro orientation: a regfile's pins (its west edge in R0) face a regfile
-# across a pin channel, whose pins face back; the saved store faces west.
+# across a pin channel, whose pins face back; the saved store faces east,
+# toward the lanes.
 proc pin_edge {inst} {
   set box [$inst getBBox]
   if {[$inst getOrient] in {R0 MX}} {
@@ -189,7 +190,7 @@ proc pin_edge {inst} {
   return [list none 0]
 }
 set ok 1
-set detail "every regfile faces a partner across its pin channel; the saved store faces west"
+set detail "every regfile faces a partner across its pin channel; the saved store faces east"
 foreach inst $regfiles {
   lassign [pin_edge $inst] side edge
   set partner ""
@@ -209,9 +210,9 @@ foreach inst $regfiles {
   }
 }
 foreach inst $macros {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64" && [$inst getOrient] ni {R0 MX}} {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64" && [$inst getOrient] ni {MY R180}} {
     set ok 0
-    set detail "[$inst getName] ([$inst getOrient]) does not face west"
+    set detail "[$inst getName] ([$inst getOrient]) does not face east"
   }
 }
 result macro_orientation $ok $detail

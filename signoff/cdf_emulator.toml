@@ -1,4 +1,4 @@
-include = "signoff/cdf_emulator.limits.toml"
+include = ["signoff/cdf_emulator.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -72,7 +72,7 @@ reason = "reply register, loaded before the acknowledge rises and held until the
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "plain flops become scan flops after synthesis and the chains are stitched in placement; the RTL ties scan_out low"
+reason = "plain flops become scan flops in placement and the chains are stitched at the clock-tree stage, by location and clock gate; the RTL ties scan_out low"
 
 # Port budgets in shift, equal to the functional ones
 [[timing.port]]

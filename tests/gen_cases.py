@@ -19,6 +19,8 @@ from cdf_model import (  # noqa: E402
     is_small, pack_context, resolve_case)
 
 CASES_DIR = ROOT / "tests" / "cases"
+# Folders of hand-written inputs for the flow scripts' own tests
+HAND_WRITTEN = {"gate"}
 SEGMENT_MARK = "--"
 STATUS_FLAGS = (STATUS_HOLDS_UPDATE[0] | STATUS_HOLDS_UPDATE[1] | STATUS_PROTOCOL_ERROR[0]
                 | STATUS_PROTOCOL_ERROR[1] | STATUS_SAVE_SKIPPED)
@@ -968,7 +970,7 @@ def differences(built, every_case):
     problems = []
     if every_case:
         for folder in sorted(CASES_DIR.iterdir()):
-            if folder.is_dir() and folder.name not in built:
+            if folder.is_dir() and folder.name not in built and folder.name not in HAND_WRITTEN:
                 problems.append(f"{folder.relative_to(ROOT)}: no such case in the generator")
     for name, (_, files) in built.items():
         folder = CASES_DIR / name

@@ -1,0 +1,139 @@
+Verification
+============
+
+Scan shift simulation
+---------------------
+
+The flow replaces every flip-flop by the kit's scan flop (SDFH) and stitches
+eight chains by location, seven on ``core_clk`` and one on ``fabric_clk``.
+SDFH has only a QN output, so every stage inverts the shifted data. We check
+the chains of a netlist written from a flow database in two steps, with
+``make scan-sim GATE_NETLIST=path/to/netlist.v``.
+
+First ``scripts/scan_chains.py`` reads the flat Verilog netlist and traces
+each chain from ``scan_in[k]``. From a net it follows buffers, inverters and
+assigns to the scan inputs (SI) and top ports they reach. Exactly one end
+must be found, either the SI of the next flop or ``scan_out[k]``. It counts
+the flops and the inverters on the way, which gives the chain's length and
+whether the chain inverts. It also follows each chain flop's clock pin back
+through buffers and clock gates to a clock port, and its SE pin to
+``scan_enable``. The trace fails when:
+
+* a net reaches no end (a cut chain) or more than one (a fork),
+* a chain ends on another chain's ``scan_out``,
+* a chain's flops are clocked from more than one clock port, or the SE pin
+  of a chain flop or of any clock gate comes from anything but
+  ``scan_enable`` through buffers (an inverter on the way counts as a fault),
+* a scan flop of the netlist is on no chain,
+* the netlist cannot be read, has more than one module, or lacks the scan
+  ports.
+
+The trace writes a table of the chains (``build/gate/scan/chains.txt``).
+For example, a chain of 1,001 flops with no inverter between them inverts,
+because 1,001 is odd.
+
+Then Icarus simulates the netlist with the kit's cell models and the
+testbench's macro models (``tb/gate/scan_shift_tb.sv``). Both clocks run at
+10 ns with their rising edges together, ``scan_mode`` and ``scan_enable``
+are 1, the resets are released and every functional input is 0. The clock
+gates are open, because ``scan_enable`` drives their test enable. Every
+chain is fed at once with its own pattern of its length plus 32 bits: a lone
+one, stretches of zeros and ones and a lone zero in the first 32 bits, then
+a PRBS15 from a seed of its own. The shift runs for the longest chain's
+length plus 32 edges. After edge e a chain of n flops must show pattern bit
+e - n, inverted when the chain inverts. Before edge n it must still show X,
+since the simulation is four-state and every flop starts unknown, so the
+chain can be neither shorter nor longer than the trace says. A chain passes
+when every bit that reached its output matches (33 for the longest chain,
+more for shorter ones) and no output was known early. The run prints one
+line per chain with its length, parity, bits checked and result, and ends
+with ``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``.
+
+The netlist's LVT and SLVT cells are simulated with the models of their RVT
+twins, because the kit ships behavioural models for RVT only. The cells have
+the same function and pins.
+
+Negative tests
+~~~~~~~~~~~~~~
+
+``make gate-test`` runs the tracer on the small netlists in
+``tests/cases/gate``. One holds an intact pair of chains with a buffer, an
+inverter, a clock gate and an assign on them, and one has a cut link. Edits
+of the intact one fork a chain, cut it at ``scan_out``, mix two clocks, take
+a flop's SE or a clock gate's test enable from a data input, invert SE, or
+add a second module. Every faulty case must fail with its own message. The
+same target runs the shift testbench in Icarus on eight three-flop chains
+(``shift_chains.v``), which must pass with the right chain table and fail
+the one chain whose length or parity is given wrong, and stop on a table
+line it cannot read. It also checks the latency report below on a short
+bench output, intact and with a figure missing, a figure changed, a failed
+run or an error line.
+
+``make scan-sim-break GATE_NETLIST=...`` ties the SI of the middle flop of
+one chain (``GATE_BREAK_CHAIN``, default 3) low in a copy of the netlist
+under ``build/gate/break``. The tracer must report that chain as cut, and the
+simulation, given the chain table of the intact netlist, must fail that chain
+and pass the other seven.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+The simulation has no delays, so it shows the chains' connections, order,
+length and parity, not their shift timing. Hold and setup in shift mode are
+for static timing in the ``scan_shift`` mode. Capture (``scan_enable`` = 0
+with ``scan_mode`` = 1) is not simulated, nor are the reset synchronizers'
+flops, which are not on a chain. Two flops swapped within one chain shift
+the same bits and cannot be told apart. The tracer takes every cell whose
+name starts with BUF or HB as a buffer and INV or CKINV as an inverter, and
+recognizes scan flops by the names SDFH and SDFL.
+
+Latency on the netlist
+----------------------
+
+The specification bounds the latency from a symbol's acceptance to its
+message's transfer at 10 ``core_clk`` cycles, and the bound must hold in
+simulation of the final netlist. ``make latency GATE_NETLIST=...`` runs the
+top-level testbench's workload run (``+test=workload`` on the cases in
+``tests/cases/workload``, at the ``core_clk`` period of design.json) twice
+under Verilator, once on the RTL files of design.json and once on the
+netlist, and compares the four figures that the run prints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - figure
+     - meaning
+   * - ``latency_cycles``
+     - the largest latency over both lanes, in ``core_clk`` cycles
+   * - ``latency_lane0_cycles``, ``latency_lane1_cycles``
+     - the largest latency of each lane
+   * - ``lane_symbols_per_cycle``
+     - symbols accepted per cycle by the slower lane over its steady window
+
+``build/gate/latency.txt`` gives each figure on RTL and on the netlist and
+whether the two are equal. The target fails when a run does not end with
+``BENCH PASS``, prints a failure, or lacks a figure, and also when a figure
+differs between RTL and netlist, because a zero-delay simulation of an
+equivalent netlist must count the same cycles.
+
+The testbench drives the netlist as it stands. It makes no hierarchical
+reference into the design, and the scan ports are held at 0 as in RTL. Two
+things differ from the RTL run:
+
+* In Verilator the kit's flip-flop UDPs update their output at once, so data
+  runs through a chain of flops at a single clock edge. The netlist copy under
+  ``build/gate/latency`` therefore names every SDFH, DFFHQN and DFFASRHQN
+  flop after its model in ``tb/gate/flop_models.v``, which updates with a
+  nonblocking assignment. The target fails if a kit flop or latch is left
+  without such a model. Clock gates and all logic cells keep the kit's
+  models.
+* Verilator is two-state, so flops and memories start at random values
+  (``--x-initial unique``, seed 1 in both runs), as in the RTL run. The
+  testbench judges nothing before reset has acted.
+
+This run has no delays, so it measures latency in cycles and checks the
+netlist's function on this workload. Timing is for static timing analysis.
+Only the workload run is repeated on the netlist here, from one seed, so
+back-pressure, frames, host access and the resets are not covered by this
+target.

@@ -1,0 +1,38 @@
+# Detailed routing, fill and the final views of cdf_emulator
+source flow/config.tcl
+set_thread_count $::env(THREADS)
+
+set out_dir $build_dir/route
+file mkdir $out_dir
+
+foreach lef [cell_lefs] {
+  read_lef $lef
+}
+read_db $build_dir/groute/$design.odb
+if {![grt::have_routes]} {
+  error "the global-route database holds no routes"
+}
+
+# fill
+# Fill and decaps go in before the router, which then keeps its wires clear of
+# them; decaps added after routing can break spacing to the wires.
+set fill_cells {FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_}
+filler_placement [lmap cell $fill_cells { string cat $cell $primary_suffix }]
+check_placement
+global_connect
+
+# detailed route
+set route_iterations 64
+set start [clock seconds]
+detailed_route \
+  -output_drc $out_dir/route_drc.rpt \
+  -output_maze $out_dir/maze.log \
+  -bottom_routing_layer M2 -top_routing_layer $routing_top_layer \
+  -droute_end_iter $route_iterations \
+  -verbose 1
+puts [format "detailed_route done at %d s" [expr {[clock seconds] - $start}]]
+
+# The kit's technology LEF has no antenna rules, so this only confirms that none apply.
+check_antennas -report_file $out_dir/antennas.txt
+
+write_db $out_dir/$design.odb
