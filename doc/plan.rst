@@ -89,7 +89,7 @@ register is put in the floorplan below.
    * - 0
      - intake register (skid output), forwarding match flags, alphabet
        class, store select and forwarded rate flags
-     - west edge, in front of the lane's pins
+     - planned at the west edge, placed beside the read logic (x 175 to 205)
    * - 1
      - the macros latch the read address (four-symbol bank or the four
        sixteen-symbol macros)
@@ -340,8 +340,11 @@ only by the 52 symbol pins' wires.
 Logic regions
 ~~~~~~~~~~~~~
 
-* West gap (x 62 to 72): ``context_copy``, the saved store's select, and
-  both lanes' intakes and credit counters.
+* West gap (x 62 to 72): left to the placer. The intakes and credit
+  counters were planned here, in front of the pins, but the placer sets them
+  at x 175 to 220 beside the read logic that they feed. The symbol wires then
+  run about 180 um, 150 to 170 ps against the 760 ps that the west port
+  leaves (Bus plan of cdf_emulator).
 * Centre band (between the two store rows): each lane's ``context_adapt``
   and first cost stage sit between its row and the centre line, lane 0 to
   the north, beside the macro pins.
@@ -377,10 +380,9 @@ Pins and layers
      - ``core_clk`` at the centre (x 155.2), the AHB pins over the east half
        away from the macros
 
-Signal routing uses M1 to M7. M8 and M9 belong to the chip grid. The cost
-buses run on M4 and M6 through the east half. The bus plan (doc/bus_plan.rst)
-gives each station's placed position and each bus's layers, and a project
-script holds the placed and routed design to it.
+Signal routing uses M1 to M7. M8 and M9 belong to the chip grid. The Bus
+plan of cdf_emulator gives each station's placed position and each bus's
+layers, and a project script holds the placed and routed design to it.
 
 Clocks
 ------

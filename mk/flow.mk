@@ -55,4 +55,5 @@ early: place
 # Stages one after another, never side by side: each takes the machine's threads.
 flow-ci:
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-bus-plan
 	$(MAKE) --no-print-directory early

@@ -20,7 +20,7 @@ from cdf_model import (  # noqa: E402
 
 CASES_DIR = ROOT / "tests" / "cases"
 # Folders of hand-written inputs for the flow scripts' own tests
-HAND_WRITTEN = {"gate"}
+HAND_WRITTEN = {"gate", "busplan"}
 SEGMENT_MARK = "--"
 STATUS_FLAGS = (STATUS_HOLDS_UPDATE[0] | STATUS_HOLDS_UPDATE[1] | STATUS_PROTOCOL_ERROR[0]
                 | STATUS_PROTOCOL_ERROR[1] | STATUS_SAVE_SKIPPED)
