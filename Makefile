@@ -10,4 +10,4 @@ include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
 help:
-	@echo "targets: test model synth floorplan place signoff"
+	@echo "targets: test ci signoff model coverage synth floorplan place cts groute route final scan-sim latency check-bus-plan"

@@ -8,7 +8,7 @@ file mkdir $out_dir
 foreach lef [cell_lefs] {
   read_lef $lef
 }
-read_db $build_dir/groute/$design.odb
+read_db $build_dir/grepair/$design.odb
 if {![grt::have_routes]} {
   error "the global-route database holds no routes"
 }
@@ -17,17 +17,24 @@ if {![grt::have_routes]} {
 # Fill and decaps go in before the router, which then keeps its wires clear of
 # them; decaps added after routing can break spacing to the wires.
 set fill_cells {FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_}
-filler_placement [lmap cell $fill_cells { string cat $cell $primary_suffix }]
+# Each flavor's fill sits beside its own cells, so that implants stay whole.
+set fill_masters {}
+foreach vt $vt_flavors {
+  foreach cell $fill_cells {
+    lappend fill_masters $cell[dict get $vt_suffix $vt]
+  }
+}
+filler_placement $fill_masters
 check_placement
 global_connect
 
 # detailed route
 set route_iterations 64
 set start [clock seconds]
+set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
 detailed_route \
   -output_drc $out_dir/route_drc.rpt \
   -output_maze $out_dir/maze.log \
-  -bottom_routing_layer M2 -top_routing_layer $routing_top_layer \
   -droute_end_iter $route_iterations \
   -verbose 1
 puts [format "detailed_route done at %d s" [expr {[clock seconds] - $start}]]

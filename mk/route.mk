@@ -2,7 +2,7 @@
 
 # The thread count is one of each stage's settings, since the results of
 # repair and routing can change with it.
-.PHONY: cts groute route final
+.PHONY: cts groute grepair route final
 
 cts: place
 	$(call flow_stage,cts,$(FLOW_BUILD)/place/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/scan.tcl flow/timing.tcl flow/cts.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,openroad -no_init -exit flow/cts.tcl)
@@ -13,8 +13,12 @@ groute: cts
 	$(call flow_stage,groute,$(FLOW_BUILD)/cts/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/groute.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,env QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/groute.tcl)
 	@cat $(FLOW_BUILD)/groute/groute.txt
 
-route: groute
-	$(call flow_stage,route,$(FLOW_BUILD)/groute/inputs.sha256 $(FLOW_COMMON) flow/route.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,openroad -no_init -exit flow/route.tcl)
+grepair: groute
+	$(call flow_stage,grepair,$(FLOW_BUILD)/groute/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/grepair.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,openroad -no_init -exit flow/grepair.tcl)
+	@cat $(FLOW_BUILD)/grepair/grepair.txt
+
+route: grepair
+	$(call flow_stage,route,$(FLOW_BUILD)/grepair/inputs.sha256 $(FLOW_COMMON) flow/route.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,openroad -no_init -exit flow/route.tcl)
 
 final: route
 	$(call flow_stage,final,$(FLOW_BUILD)/route/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/final.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.gds,env QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/final.tcl)

@@ -41,7 +41,8 @@ wires; everything through the macros is an estimate. Runs are listed in
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off and judges everything that the flow builds, and Yosys (with
-read_slang), OpenROAD, Verilator, KLayout and Python 3 with pytest. The
+read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with
+pytest. The
 ASAP7 platform files are used where they lie under `$FLOW_HOME`; none is
 copied here. `make model` needs rumur and installs it with apt if missing.
 
@@ -49,12 +50,17 @@ copied here. `make model` needs rumur and installs it with apt if missing.
 
 | command | what it does |
 |---|---|
-| `make test` | model tests, case check, the four-state reset check, and `signoff run --only lock,design,bench,mutants` |
-| `make ci` | `make test`, then the flow through placement with its checks and `signoff run --early` |
+| `make test` | model tests, case check, the four-state reset check, the gate-level scripts' own tests, and `signoff run --only lock,design,bench,mutants,coverage` |
+| `make ci` | `make test`, then the flow through placement with the floorplan and bus plan checks and `signoff run --early` |
+| `make signoff` | every stage to GDS, the project's own checks on the final layout (floorplan and scan targets, bus plan, scan shift simulation, latency on the netlist, four-state reset check), then the full `signoff run` |
 | `make bench` | the testbench's twelve runs under Verilator, for quick local use |
+| `make coverage` | line and branch coverage of the RTL over the twelve runs, by the sign-off coverage check |
 | `make reset-xcheck` | the four-state reset check of the RTL in Icarus |
+| `make scan-sim GATE_NETLIST=...` | shifts patterns through all eight scan chains of a flow netlist in Icarus |
+| `make latency GATE_NETLIST=...` | the workload run on the RTL and on a flow netlist, and their latency figures side by side |
+| `make check-bus-plan CHECK_INPUT=...` | holds a placed or routed database to the bus plan |
 | `make model` | the two Murphi models and their negative variants (outside CI) |
-| `make synth`, `make floorplan`, `make place` | the flow stages; each reruns only when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | the flow stages; each reruns only when the content of its inputs changes |
 | `make lane-unit`, `make core-unit`, `make fabric-unit` | unit benches of the lane, the context copy and the fabric side |
 
 The test command is `make ci`. Results go to `build/`, which is best made a
@@ -66,11 +72,11 @@ files.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; macros, clock gates and synchronizers behind wrappers |
-| tb/ | the self-checking testbench, and simulation models of the three macros |
+| tb/ | the self-checking testbench, simulation models of the three macros, and the gate-level scan shift bench |
 | model/ | the bit-exact Python reference model, its tests, and the Murphi models |
 | tests/ | the case generator, its committed cases, and unit benches |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and the SDC by mode |
-| scripts/ | the floorplan and scan check |
+| scripts/ | the floorplan and scan check, the bus plan check, the scan chain tracer, the latency report and the power feed points' generator |
 | signoff/ | the sign-off configuration and the specification's limits |
-| doc/ | the plan, the interface specification and the design review |
+| doc/ | the plan, the interface specification, the bus plan, verification and coverage notes, and the design review |
 | runs/ | the table of runs and a record of each run that decided something |
