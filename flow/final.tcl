@@ -43,7 +43,19 @@ note "detailed route: $violations DRC violations in the router's report, $unrout
 # views
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
-set physical_only [lmap master [find_physical_only_masters] { $master getName }]
+# Taps, fill and decaps have no signal pin and stay out of the netlist.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals [lmap mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      string cat $mterm
+    }]
+    if {[llength $signals] == 0} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
 write_verilog -remove_cells $physical_only $out_dir/$design.v
 
 # parasitics

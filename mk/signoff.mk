@@ -23,8 +23,9 @@ own-checks: final
 	echo "own checks passed: $(OWN_CHECKS)"
 
 # The sign-off run follows the project's checks whatever their outcome, so
-# that both verdicts are on record.
+# that both verdicts are on record. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: final
 	@$(MAKE) --no-print-directory own-checks; own=$$?; \
-	signoff run signoff/cdf_emulator.toml -j $(THREADS); verdict=$$?; \
+	signoff run signoff/cdf_emulator.toml -j $(THREADS) $(SIGNOFF_ARGS); verdict=$$?; \
 	[ $$own -eq 0 ] && [ $$verdict -eq 0 ]

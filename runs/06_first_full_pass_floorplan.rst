@@ -82,10 +82,42 @@ After the tree the raw overflow was 9,972. The router's extra iterations
 then stalled: against overflow it drops the double-spacing rule of one clock
 root net at a time and starts its iterations over, and 167 nets carry that
 rule. The groute stage now removes the rule from those nets before routing
-and allows 30 extra iterations; a development run on the same database
-ended with no overflow after 25 minutes (733,070 um of wire, 26% of the
-tracks used).
+and allows 30 extra iterations. The stage's own run ended with no overflow
+after 30 iterations (48 minutes, mostly on one thread)::
 
-Not checked here: the congestion picture after routing (made by the stage
-itself), and the effect of the lost spacing rule on the clock nets' coupling,
-which only the extracted timing will show.
+  M2  37.20%  M3  31.79%  M4  32.54%  M5  17.33%  M6  27.48%  M7  5.14%   overflow 0
+  Total wirelength: 733827 um
+
+.. image:: images/congestion_first_pass.png
+
+The centre band between the lane rows, in front of the macros' pin
+channels, is the most crowded part of the block.
+
+The routed detours cost timing that the placement estimate did not show::
+
+  core_clk   setup SS WNS -135.6 ps TNS -5977.1 ps (191)  hold SS -18.3 ps  hold FF -40.7 ps (80)
+  fabric_clk setup SS WNS  413.5 ps                       hold SS -11.7 ps  hold FF -22.9 ps (205)
+  slew, capacitance and fanout violations: 491
+
+The worst path starts at a sixteen-symbol macro's read data, where an
+INVx1 drives 36 fF of routed wire with a 569 ps edge. That macro's clock
+arrives at 483 ps, about 100 ps after the update registers that capture its
+data, because its own BUFx12 hangs below the net that feeds a register leaf
+and then drives 51 fF of macro clock pins.
+
+A new stage (grepair) repairs on the global-route parasitics and reroutes
+what it changed incrementally. It inserted 228 buffers for slew, resized 155
+cells for setup and added 1,073 hold buffers (7 minutes)::
+
+  core_clk   setup SS WNS -17.0 ps TNS -106.1 ps (15)  hold SS -8.0 ps (1)  hold FF -3.9 ps (5)
+  fabric_clk setup SS WNS 362.7 ps                     hold SS 32.6 ps      hold FF  9.3 ps
+  slew, capacitance and fanout violations: 40
+  cells 61424 (taps included)
+
+Detailed routing starts from this database.
+
+Not checked here: the effect of the lost spacing rule on the clock nets'
+coupling, which only the extracted timing will show. The macros' late clock
+is left as it is in this pass. Hanging each macro one level higher in the
+tree, so that it is clocked ahead of the registers that read it, would give
+the read path back about 100 ps at the cost of hold on the write data.

@@ -2,8 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow on the full design at eight threads. Timing
-is at SS with 5% OCV and ideal clocks; through placement it uses estimated
-wires. Overflow and DRC columns stay empty until a run reaches routing.
+is at SS with 5% OCV; it uses ideal clocks and estimated wires through
+placement, propagated clocks from the clock tree on, global-route parasitics
+at global route and extracted ones after detailed routing. Hold is the worse
+of SS and FF once clocks are propagated. Overflow and DRC columns stay empty
+until a run reaches routing.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +74,39 @@ wires. Overflow and DRC columns stay empty until a run reaches routing.
      -
      - 74,938 (16,924 hold buffers)
      - 05_clock_tree_first
+   * - 11, saved store at the west edge, placement
+     - placement
+     - -6.5
+     - -47.2
+     - +38.3
+     - 5,259 (global route of the placed design, no extra iterations)
+     -
+     - 47,798, 53.2%
+     - 06_first_full_pass_floorplan
+   * - 12, clock gate balance, chains by clock gate
+     - clock tree
+     - -5.5
+     - -43.2
+     - +5.2
+     -
+     -
+     - 60,115 (4,333 hold buffers)
+     - 06_first_full_pass_floorplan
+   * - 13, global route without clock spacing rules
+     - global route
+     - -135.6
+     - -5,977.1
+     - -40.7
+     - 0
+     -
+     - 60,115
+     - 06_first_full_pass_floorplan
+   * - 14, repair on global-route parasitics
+     - global route, repaired
+     - -17.0
+     - -106.1
+     - -8.0
+     - 0
+     -
+     - 61,424 with taps
+     - 06_first_full_pass_floorplan

@@ -66,10 +66,17 @@ if {[regexp {utilization of that core\s+([\d.]+)%} $text -> start]} {
   result start_utilization 0 "no utilization line in $::env(CHECK_FLOORPLAN_REPORT)"
 }
 
+# Fill and decaps of a routed database only take up what is left, so they
+# count neither here nor in the flavor mix.
+proc physical_only {master} {
+  return [expr {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]}]
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[physical_only $master]} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -318,7 +325,7 @@ set counted 0
 set slvt 0
 foreach inst $cells {
   set master [$inst getMaster]
-  if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  if {[$master getType] in {CORE_WELLTAP ENDCAP} || [physical_only $master]} continue
   incr counted
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt

@@ -21,11 +21,22 @@ model = ["tb/models/fakeram7_64x256.sv"]
 # Modes, each with its own clocks and case analysis
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/func.sdc"]
+sdc = ["flow/constraints/func.sdc", "flow/constraints/scan_ports.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc = ["flow/constraints/scan_shift.sdc"]
+sdc = ["flow/constraints/scan_shift.sdc", "flow/constraints/scan_ports.sdc"]
+
+# Inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are handled alike, so only htrans[1] tells an active transfer from IDLE or BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["sym0_data[20]", "sym1_data[20]"]
+reason = "the tile-start marker: the symbol word carries it, and the specification takes no action on it"
 
 # Resets
 [[crossing]]

@@ -9,11 +9,19 @@ edge. A host on an AHB-Lite port loads the default tables and runs frames.
 It is a flat ASAP7 block at 800 MHz (SS), about 50,000 cells and 20 SRAM
 macros.
 
-![placed layout](runs/images/placement_trial.png)
+![routed layout](runs/images/final_first_pass.png)
 
-The design is **not signed off**. It has been taken through placement at
-full size (global placement, buffering, setup repair and legalization); scan
-stitching, clock tree, routing and the full sign-off run come next.
+The design is **not signed off**. The first full pass took the RTL to a
+routed GDS and ran the full sign-off in both modes; its verdict and every
+miss are in [runs/](runs/runs.rst) and in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit ee4d864, which the first full pass took to GDS
+unchanged. The outline is fixed with it: 52% starting utilization and 3:1
+give a core of 306.18 x 102.06 um and a die of 310.50 x 106.38 um (33,031
+um²). A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit message and in runs/.
 
 ## Targets and measured results
 
