@@ -17,8 +17,10 @@ grepair: groute
 	$(call flow_stage,grepair,$(FLOW_BUILD)/groute/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/grepair.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,openroad -no_init -exit flow/grepair.tcl)
 	@cat $(FLOW_BUILD)/grepair/grepair.txt
 
+# Detailed routing takes most of the machine's cores, with nothing else running.
+ROUTE_THREADS ?= 14
 route: grepair
-	$(call flow_stage,route,$(FLOW_BUILD)/grepair/inputs.sha256 $(FLOW_COMMON) flow/route.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,openroad -no_init -exit flow/route.tcl)
+	$(call flow_stage,route,$(FLOW_BUILD)/grepair/inputs.sha256 $(FLOW_COMMON) flow/route.tcl,THREADS=$(ROUTE_THREADS) $(FLOW_TOOLS),cdf_emulator.odb,env THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/route.tcl)
 
 final: route
 	$(call flow_stage,final,$(FLOW_BUILD)/route/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/final.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.gds,env QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/final.tcl)
