@@ -53,6 +53,15 @@ The netlist's LVT and SLVT cells are simulated with the models of their RVT
 twins, because the kit ships behavioural models for RVT only. The cells have
 the same function and pins.
 
+Results
+~~~~~~~
+
+On the final netlist of the first full pass (commit 7bbca99, ``make
+scan-sim``), all eight chains passed: chains 0 to 6 on ``core_clk`` with
+1,371 flops each, inverting, 33 bits checked each, and chain 7 on
+``fabric_clk`` with 1,126 flops, not inverting, 278 bits checked. The
+simulation took 227 s.
+
 Negative tests
 ~~~~~~~~~~~~~~
 
@@ -131,6 +140,10 @@ things differ from the RTL run:
 * Verilator is two-state, so flops and memories start at random values
   (``--x-initial unique``, seed 1 in both runs), as in the RTL run. The
   testbench judges nothing before reset has acted.
+
+On the final netlist of the first full pass (commit 7bbca99, ``make
+latency``), every figure equals the RTL's: 9 cycles on each lane and 1.0
+symbol per cycle.
 
 This run has no delays, so it measures latency in cycles and checks the
 netlist's function on this workload. Timing is for static timing analysis.

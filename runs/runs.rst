@@ -110,3 +110,12 @@ until a run reaches routing.
      -
      - 61,424 with taps
      - 06_first_full_pass_floorplan
+   * - 15, detailed route (iterations 0 to 3), fill, GDS
+     - routed, final
+     - -27.0
+     - -303.0
+     - -5.2
+     - 0
+     - 20,338 (router's count)
+     - 56,061 without taps, fill and decaps; 8,317 um2
+     - 07_first_full_pass_route

@@ -25,25 +25,29 @@ test, named in its commit message and in runs/.
 
 ## Targets and measured results
 
-Figures from the placement run are at SS with 5% OCV, 10% on the
-typical-only macros, the specified uncertainties, ideal clocks and estimated
-wires; everything through the macros is an estimate. Runs are listed in
-[runs/](runs/runs.rst).
+Layout figures come from the first full pass (runs/ first detailed route
+record, commit 7bbca99): SS with 5% OCV, 10% on the typical-only macros, the
+specified uncertainties, propagated clocks and parasitics extracted by
+OpenRCX in the flow's final stage. Sign-off's own figures are in
+`runs/signoff.csv`. Runs are listed in [runs/](runs/runs.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | 1 symbol per lane per cycle | 1.0 | bench `+test=workload` on RTL, FIGURE lane_symbols_per_cycle, commit ee4d864 |
-| latency, accept to message | at most 10 core cycles | 9 (both lanes) | bench on RTL, FIGURE latency_cycles, commit ee4d864 |
-| core_clk setup, SS | slack >= 0 at 1.25 ns | -14.8 ps on 27 endpoints at placement (5% of the period allowed at this stage) | runs/ trial netlist, commit ee4d864 |
-| fabric_clk setup, SS | slack >= 0 at 2.5 ns | +547.6 ps at placement | runs/ trial netlist, commit ee4d864 |
-| hold, SS and FF | slack >= 0 | not yet run (after the clock tree) | |
-| SLVT share | at most 32% of cells | 3.5% (1,736 of 49,501) | runs/ trial netlist, floorplan check |
-| starting utilization | 52% | 51.8% (54.0% after placement) | runs/ trial netlist, floorplan check |
-| outline | 3:1, west to east | core 306.18 x 102.06 um, die 310.50 x 106.38 um | runs/ trial netlist |
-| cells | about 50,000 | 46,242 synthesized, 49,501 placed (taps aside) | runs/ trial netlist |
-| static IR drop | at most 3% per rail | not yet run | |
-| DRC, LVS, antennas | clean | not yet run | |
-| mutants | 85% of 30, 70% of 20 | no survivor in the draw | signoff `--only mutants`, commit ee4d864 |
+| latency, accept to message | at most 10 core cycles | 9 (both lanes) on RTL and on the final netlist | bench on RTL, FIGURE latency_cycles, commit ee4d864; `make latency` on the final netlist, commit 7bbca99 |
+| core_clk setup, SS | slack >= 0 at 1.25 ns | -27.0 ps on 42 endpoints, not met | flow final stage, commit 7bbca99 |
+| fabric_clk setup, SS | slack >= 0 at 2.5 ns | +246.0 ps | flow final stage, commit 7bbca99 |
+| hold, SS and FF | slack >= 0 | -5.2 ps (SS), -3.4 ps (FF), not met | flow final stage, commit 7bbca99 |
+| slew, capacitance, fanout | Liberty's limits | 558 misses, not met | flow final stage, commit 7bbca99 |
+| routing DRC | clean | 20,338 router violations, not met | flow route stage, commit 7bbca99 |
+| SLVT share | at most 32% of cells | 4.7% (2,614 of 56,061) | floorplan check on the final database, commit 7bbca99 |
+| starting utilization | 52% | 51.8% (56.0% after routing, fill aside) | floorplan check on the final database, commit 7bbca99 |
+| outline | 3:1, west to east | core 306.18 x 102.06 um, die 310.50 x 106.38 um | floorplan stage |
+| cells | about 50,000 | 46,242 synthesized, 56,061 routed (taps, fill and decaps aside) | flow, commit 7bbca99 |
+| scan | 8 chains, 7 on core_clk within 10% | 7 x 1,371 and 1 x 1,126 flops; every chain shifts on the final netlist | flow clock-tree stage and `make scan-sim`, commit 7bbca99 |
+| bus plan | each group in its window, each bus on its layers | 28 group items pass; cost port layers 47% and 39% on M4 and M6 against 50%, not met | `make check-bus-plan` on the final database, commit 7bbca99 |
+| coverage | 90% of lines and branches | 100% (641/641), 99.7% (307/308) | `make coverage`, commit 622b09b |
+| mutants | 85% of 30, 70% of 20 | no survivor in the draw | CI sign-off run, commit 7bbca99 |
 
 ## Tools
 
