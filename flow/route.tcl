@@ -29,10 +29,10 @@ check_placement
 global_connect
 
 # detailed route
-# Three iterations bound the stage to about an hour: on the first full pass
-# the first iteration left 51,170 violations, mostly M2 shorts and end-of-line
-# keep-outs in the centre band, and each later iteration took over half an
-# hour at eight threads.
+# The router stops after iteration 3 (four iterations), about 100 minutes at
+# fourteen threads: on the first full pass the first iteration left 51,170
+# violations, mostly M2 shorts and end-of-line keep-outs in the centre band,
+# and each later one took over half an hour at eight threads.
 set route_iterations 3
 set start [clock seconds]
 set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer

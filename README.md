@@ -12,8 +12,11 @@ macros.
 ![routed layout](runs/images/final_first_pass.png)
 
 The design is **not signed off**. The first full pass took the RTL to a
-routed GDS and ran the full sign-off in both modes; its verdict and every
-miss are in [runs/](runs/runs.rst) and in `signoff/pending`.
+routed GDS and ran the full sign-off in both modes: SIGNOFF FAIL, with 20
+checks passed and rtl, routing, drc, lvs, slack, clocks, electrical and sdc
+failed (runs/ first full sign-off record, `runs/signoff.csv`). Every miss
+stands in `signoff/pending` with its figure and cause; none is a 'tool:'
+row.
 
 ## RTL freeze
 
@@ -48,6 +51,7 @@ OpenRCX in the flow's final stage. Sign-off's own figures are in
 | bus plan | each group in its window, each bus on its layers | 28 group items pass; cost port layers 47% and 39% on M4 and M6 against 50%, not met | `make check-bus-plan` on the final database, commit 7bbca99 |
 | coverage | 90% of lines and branches | 100% (641/641), 99.7% (307/308) | `make coverage`, commit 622b09b |
 | mutants | 85% of 30, 70% of 20 | no survivor in the draw | CI sign-off run, commit 7bbca99 |
+| power, static drop | 3% per rail | 132.81 mW at TT; drop within the limit (ir passed) | full sign-off run on commit 7bbca99 |
 
 ## Tools
 
