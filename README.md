@@ -45,7 +45,7 @@ OpenRCX in the flow's final stage. Sign-off's own figures are in
 | routing DRC | clean | 20,338 router violations, not met | flow route stage, commit 7bbca99 |
 | SLVT share | at most 32% of cells | 4.7% (2,614 of 56,061) | floorplan check on the final database, commit 7bbca99 |
 | starting utilization | 52% | 51.8% (56.0% after routing, fill aside) | floorplan check on the final database, commit 7bbca99 |
-| outline | 3:1, west to east | core 306.18 x 102.06 um, die 310.50 x 106.38 um | floorplan stage |
+| outline | 3:1, west to east | core 306.18 x 102.06 um, die 310.50 x 106.38 um | floorplan stage, commit 7bbca99 |
 | cells | about 50,000 | 46,242 synthesized, 56,061 routed (taps, fill and decaps aside) | flow, commit 7bbca99 |
 | scan | 8 chains, 7 on core_clk within 10% | 7 x 1,371 and 1 x 1,126 flops; every chain shifts on the final netlist | flow clock-tree stage and `make scan-sim`, commit 7bbca99 |
 | bus plan | each group in its window, each bus on its layers | 28 group items pass; cost port layers 47% and 39% on M4 and M6 against 50%, not met | `make check-bus-plan` on the final database, commit 7bbca99 |
