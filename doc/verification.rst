@@ -150,3 +150,117 @@ netlist's function on this workload. Timing is for static timing analysis.
 Only the workload run is repeated on the netlist here, from one seed, so
 back-pressure, frames, host access and the resets are not covered by this
 target.
+
+Runs outside the sign-off bench
+-------------------------------
+
+The sign-off bench check takes at most twelve runs, and design.json already
+lists twelve. The runs below therefore have targets of their own. Together
+they build three more simulators and take nearly three minutes on three
+cores, more than ``make test`` should grow by, so they are not part of it.
+
+Forced accesses in the lane unit bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cdf_lane`` asserts that its context port loads and saves only while the
+lane is shut and drained, and ``context_store`` asserts that an update write
+and a load never meet on the write port. ``make lane-assert`` runs the lane
+unit bench (``COST_WIDTH`` = 16) once for each forced access below, and
+``make lane-unit`` includes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - run
+     - forced access
+     - assertions that must fail
+   * - ``+forced=load_open``
+     - a load of four-symbol bank 0, two cycles after the lane opens
+     - ``cdf_lane``
+   * - ``+forced=save_open``
+     - a save from the open lane
+     - ``cdf_lane``
+   * - ``+forced=load_draining``
+     - a load of array 517 at the edge at which the lane writes the update
+       of its closing tile end on that array
+     - ``cdf_lane`` and ``context_store``
+
+The bench prints the forced edge. A run passes when exactly the listed
+assertions fail, each within half a cycle of that edge (Verilator prints the
+time rounded to the RTL's 1 ns unit), and the bench reports no error of its
+own. All three pass on the RTL of commit 8443e07. A bench built with
+``--no-assert`` fails all three with "no assertion in dut".
+
+Sources that drop their words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=source_drops`` (``make bench-sources``, seeds 1 and 2) keeps the
+random gaps and the random cost ready of the backpressure run, on a case of
+three 120-symbol tiles a lane. The symbols are offered from reset, so the
+sources also wait through the table loads, the frame load and two tile
+reloads a lane. In every cycle whose ready is low, each source at random
+withdraws its word for one to four cycles, raises valid on a random word for
+that cycle, or leaves its word on the port. A withdrawal can outlast the low
+ready, so the lane also sees valid low in cycles in which it is ready. Every
+message is compared with the model's, so a word taken that was never
+transferred shows as an extra or wrong message, and the case's SNAPSHOT
+counts the accepted symbols. The run fails when a source made no withdrawal
+with ready high or raised no other word.
+
+Both seeds pass on the RTL of commit 8443e07. With seed 1, lane 0's source
+withdrew its word in 1,176 cycles (41 of them with ready high) and raised
+another word in 615. We checked that the run can fail on a copy of
+``symbol_intake`` that, once it has seen valid, takes whatever is on the port
+when ready comes. Both seeds fail there with a wrong message, while the
+three backpressure runs, the workload and the frames run still pass.
+
+Cost generator below 16
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-widths`` builds the bench twice more, with ``CDF_COST_WIDTH``
+defined as 8 and as 12 (``build/tb-width8``, ``build/tb-width12``). The
+bench then sets the design's ``COST_WIDTH`` with a ``defparam``, which the
+build for design.json leaves out, so the sign-off bench check still sees no
+override. Each build repeats the twelve design.json runs and both
+source_drops runs on the same case files, because the model's messages do
+not depend on the width.
+
+For every symbol on a sixteen-symbol array (index 512 to 639, whatever its
+alphabet size) the bench checks that ready is low in the cycle after its
+acceptance and, with cost ready held high, that ready is high again in the
+next cycle unless the symbol ended a tile, and that its message is
+transferred at edge 10. The latency bound of 10 cycles is checked on every
+single-pass symbol. In the workload run every cycle of the steady window
+must take a symbol or be such a bubble.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - ``COST_WIDTH``
+     - runs passed
+     - ``latency_cycles`` (single pass)
+     - ``latency_two_pass_cycles``
+     - ``lane_symbols_per_cycle``
+   * - 8
+     - 14 of 14
+     - 9
+     - 10
+     - 0.6657
+   * - 12
+     - 14 of 14
+     - 9
+     - 10
+     - 0.6657
+
+The figures are those of the workload run, on the RTL of commit 8443e07.
+About half of its symbols are on sixteen-symbol arrays, so the slower lane
+takes 1,993 symbols with 982 bubbles in 2,975 cycles. The same bench, told
+that the width is 8 while the design keeps 16, fails the workload and
+saturation runs with "ready high in the cycle after a two-pass symbol".
+
+The two widths differ only inside the cost generator, where the second pass
+takes slots 8 to 15 or 12 to 15, so their runs print the same figures. The
+netlist is not simulated at either width, and the lane unit bench already
+covers 8 on its own.

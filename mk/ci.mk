@@ -4,6 +4,8 @@
 bench-signoff:
 	signoff run signoff/cdf_emulator.toml --only lock,design,bench,mutants,coverage
 
-test: model-test cases-check reset-xcheck gate-test bench-signoff
+# The runs outside sign-off's bench: the lane's forced assertions, sources
+# that drop valid, and the cost generator at widths 8 and 12.
+test: model-test cases-check reset-xcheck gate-test lane-assert bench-extra bench-signoff
 
 ci: test flow-ci

@@ -61,6 +61,18 @@ modes = ["func"]
 input_ns = [0.0, 1.1]
 output_ns = [0.0, 1.1]
 
+# Scan ports in both modes: the tester and the chip's scan routing take 30%
+# of the shifting clock's period each way.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "scan_shift"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "scan_shift"]
+output_pct = [0, 30]
+
 # Each SRAM is taken as accessed every cycle.
 [power]
 macro_mw = { fakeregfile_128x64 = 2.0, fakeram_256x64 = 2.0, fakeram7_64x256 = 2.0 }
@@ -74,3 +86,10 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: 52% starting utilization at 3:1 gives a die of
+# 310.50 x 106.38 um.
+[[goal]]
+figure = "die_area_um2"
+min = 33030
+max = 33031

@@ -5,6 +5,7 @@ module cdf_emulator_tb;
 
   localparam int Lanes = 2;
   localparam int MaxLatency = 10;
+  localparam int TwoPassLatency = 10;
   localparam int MaxErrors = 5;
   localparam int SymbolDigits = 6;
   localparam int MessageDigits = 51;
@@ -39,6 +40,7 @@ module cdf_emulator_tb;
   real fabric_period;
   bit random_ready;
   bit random_gaps;
+  bit random_drops;
   bit print_figures;
   bit check_latency;
   bit host_prologue;
@@ -74,6 +76,15 @@ module cdf_emulator_tb;
 
   // single slave, so the interconnect returns its own hreadyout
   assign ahb_hready = ahb_hreadyout;
+
+  // The width runs define CDF_COST_WIDTH for their own build. The build for design.json leaves the design's
+  // default of 16.
+`ifdef CDF_COST_WIDTH
+  localparam int BuildCostWidth = `CDF_COST_WIDTH;
+  defparam dut.COST_WIDTH = BuildCostWidth;
+`else
+  localparam int BuildCostWidth = 16;
+`endif
 
   cdf_emulator dut (
     .core_clk      (core_clk),
@@ -371,7 +382,7 @@ module cdf_emulator_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("cost_width=%d", cost_width)) cost_width = 16;
+    cost_width = BuildCostWidth;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.25;
     if (!$value$plusargs("case=%s", case_dir)) case_dir = {"tests/cases/", test_name};
     trace = $test$plusargs("trace");
@@ -383,6 +394,7 @@ module cdf_emulator_tb;
     if (random_state == 0) random_state = 32'h1;
     random_ready = 1'b0;
     random_gaps = 1'b0;
+    random_drops = 1'b0;
     print_figures = 1'b0;
     check_latency = 1'b1;
     host_prologue = 1'b0;
@@ -397,6 +409,14 @@ module cdf_emulator_tb;
       "backpressure": begin
         random_ready = 1'b1;
         random_gaps = 1'b1;
+        check_latency = 1'b0;
+      end
+
+      // sources that withdraw or change their word while ready is low, on top of the backpressure run's stalls
+      "source_drops": begin
+        random_ready = 1'b1;
+        random_gaps = 1'b1;
+        random_drops = 1'b1;
         check_latency = 1'b0;
       end
 
@@ -430,8 +450,8 @@ module cdf_emulator_tb;
 
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
-    $display("test %s, seed %0d, core_clk %0.3f ns, fabric_clk %0.3f ns, case %s", test_name, seed, core_period,
-             fabric_period, case_dir);
+    $display("test %s, seed %0d, COST_WIDTH %0d, core_clk %0.3f ns, fabric_clk %0.3f ns, case %s", test_name, seed,
+             cost_width, core_period, fabric_period, case_dir);
     load_case();
     if (error_count > 0) finish_run();
     clocks_started = 1'b1;
@@ -475,6 +495,20 @@ module cdf_emulator_tb;
   int idle_symbol [Lanes];
   longint idle_after_edge [Lanes];
 
+  // the word each source holds on offer, which a source drop may hide from the port for a few cycles
+  bit offer_valid [Lanes];
+  logic [23:0] offer_data [Lanes];
+  longint words_withdrawn [Lanes];
+  longint words_changed [Lanes];
+  longint words_withdrawn_ready [Lanes];
+
+  // two-pass symbols
+  bit bubble_due [Lanes];
+  bit resume_due [Lanes];
+  longint bubble_edges [Lanes];
+  int two_pass_latency_max [Lanes];
+  int two_pass_samples [Lanes];
+
   // throughput window
   bit window_started [Lanes];
   bit window_ended [Lanes];
@@ -482,6 +516,8 @@ module cdf_emulator_tb;
   longint window_start_count [Lanes];
   longint window_end_edge [Lanes];
   longint window_end_count [Lanes];
+  longint window_start_bubbles [Lanes];
+  longint window_end_bubbles [Lanes];
 
   // lane open and closed, as the port must show it
   bit lane_closed [Lanes];
@@ -525,6 +561,18 @@ module cdf_emulator_tb;
       ready_held[lane] = 1'b0;
       idle_symbol[lane] = -1;
       idle_after_edge[lane] = 0;
+      offer_valid[lane] = 1'b0;
+      offer_data[lane] = '0;
+      words_withdrawn[lane] = 0;
+      words_changed[lane] = 0;
+      words_withdrawn_ready[lane] = 0;
+      bubble_due[lane] = 1'b0;
+      resume_due[lane] = 1'b0;
+      bubble_edges[lane] = 0;
+      two_pass_latency_max[lane] = 0;
+      two_pass_samples[lane] = 0;
+      window_start_bubbles[lane] = 0;
+      window_end_bubbles[lane] = 0;
     end
   end
 
@@ -568,6 +616,8 @@ module cdf_emulator_tb;
       ready_low_until[lane] = 0;
       ready_held[lane] = 1'b0;
       idle_symbol[lane] = -1;
+      bubble_due[lane] = 1'b0;
+      resume_due[lane] = 1'b0;
     end
   endtask
 
@@ -579,6 +629,8 @@ module cdf_emulator_tb;
     longint accept_edge;
     int latency;
     bit tile_start;
+    bit single;
+    bit bubble;
     logic [203:0] expected;
 
     moved = 1'b0;
@@ -604,16 +656,26 @@ module cdf_emulator_tb;
         end
       end
 
-      // With cost ready held high, an open lane drops ready only at a tile end. Two-pass symbols would
-      // also drop it, so the check needs the full cost generator width.
+      // With cost ready held high, an open lane drops ready only at a tile end and, below the full cost
+      // generator width, for exactly the one cycle after a two-pass symbol.
+      bubble = bubble_due[lane] && core_rst_n && !moved;
+      if (bubble) bubble_edges[lane]++;
+      if (bubble && sym_ready[lane]) begin
+        fail($sformatf("sym%0d_ready high in the cycle after a two-pass symbol", lane));
+      end
       if (ready_held[lane] && !sym_ready[lane] && core_rst_n && !moved && !random_ready && !sink_stalled
-          && cost_width >= 16) begin
+          && !bubble_due[lane]) begin
         fail($sformatf("sym%0d_ready fell on an open lane with cost%0d_ready high", lane, lane));
       end
-      ready_held[lane] = sym_ready[lane] && core_rst_n && !moved;
+      ready_held[lane] = (sym_ready[lane] || resume_due[lane]) && core_rst_n && !moved;
+      bubble_due[lane] = 1'b0;
+      resume_due[lane] = 1'b0;
 
       // symbol accepted
       accepted = sym_valid[lane] && sym_ready[lane];
+      if (accepted && !moved && (!offer_valid[lane] || sym_data[lane] !== offer_data[lane])) begin
+        fail($sformatf("lane %0d: bench fault, word %h taken that the source does not hold", lane, sym_data[lane]));
+      end
       if (accepted && !moved) begin
         if (idle_before[lane].exists(symbol_next[lane])
             && (idle_symbol[lane] != symbol_next[lane] || core_edge != idle_after_edge[lane] + 2)) begin
@@ -622,12 +684,17 @@ module cdf_emulator_tb;
         end
         accept_edges[lane].push_back(core_edge);
         accept_single[lane].push_back(single_pass(sym_data[lane]));
+        if (!single_pass(sym_data[lane])) begin
+          bubble_due[lane] = 1'b1;
+          resume_due[lane] = 1'b1;
+        end
         accept_tile_start[lane].push_back(sym_data[lane][20]);
         accepted_total[lane]++;
         symbol_next[lane]++;
         last_progress = $realtime;
         if (sym_data[lane][21]) begin
           ready_held[lane] = 1'b0;
+          resume_due[lane] = 1'b0;
           ready_low_until[lane] = core_edge + 256;
           if (sym_data[lane][22] || sym_data[lane][23]) lane_closed[lane] = 1'b1;
         end
@@ -653,7 +720,16 @@ module cdf_emulator_tb;
           accept_edge = accept_edges[lane].pop_front();
           latency = int'(core_edge - accept_edge);
           tile_start = accept_tile_start[lane].pop_front();
-          if (accept_single[lane].pop_front() && !random_ready) begin
+          single = accept_single[lane].pop_front();
+          if (!single && !random_ready) begin
+            two_pass_samples[lane]++;
+            if (latency > two_pass_latency_max[lane]) two_pass_latency_max[lane] = latency;
+            if (check_latency && latency != TwoPassLatency) begin
+              fail($sformatf("lane %0d message %0d: two-pass latency %0d cycles, not %0d", lane, message_next[lane] - 1,
+                             latency, TwoPassLatency));
+            end
+          end
+          if (single && !random_ready) begin
             latency_samples[lane]++;
             if (latency > latency_max[lane]) latency_max[lane] = latency;
             if (tile_start) begin
@@ -670,13 +746,14 @@ module cdf_emulator_tb;
           window_started[lane] = 1'b1;
           window_start_edge[lane] = core_edge;
           window_start_count[lane] = accepted_total[lane] - (accepted ? 1 : 0);
+          window_start_bubbles[lane] = bubble_edges[lane] - (bubble ? 1 : 0);
         end
       end
 
       if (accept_edges[lane].size() > outstanding_max[lane]) outstanding_max[lane] = accept_edges[lane].size();
 
       // next symbol on offer
-      if (!sym_valid[lane] || accepted || moved) begin
+      if (!offer_valid[lane] || accepted || moved) begin
         offer = symbol_next[lane] < symbol_segment_end(lane)
                 && symbol_next[lane] - symbol_starts[lane][segment] < symbol_release[lane];
         if (offer && random_gaps && next_random() % 8 == 0) offer = 1'b0;
@@ -694,11 +771,17 @@ module cdf_emulator_tb;
         end
         sym_valid[lane] <= offer;
         sym_data[lane] <= offer ? symbol_words[lane][symbol_next[lane]] : random_symbol();
+        offer_valid[lane] = offer;
+        if (offer) offer_data[lane] = symbol_words[lane][symbol_next[lane]];
         if (offer && symbol_next[lane] == symbol_words[lane].size() - 1 && !window_ended[lane]) begin
           window_ended[lane] = 1'b1;
           window_end_edge[lane] = core_edge;
           window_end_count[lane] = accepted_total[lane];
+          window_end_bubbles[lane] = bubble_edges[lane];
         end
+      end else if (random_drops) begin
+        sym_valid[lane] <= 1'b1;
+        sym_data[lane] <= offer_data[lane];
       end
 
       // cost sink
@@ -719,6 +802,37 @@ module cdf_emulator_tb;
           3: cost_ready[lane] <= next_random() % 4 == 0;
           default: cost_ready[lane] <= next_random() % 2 == 0;
         endcase
+      end
+    end
+  end
+
+  // Source drops: in a cycle whose ready is low, each source at random withdraws its word for one to four
+  // cycles, raises valid on another word for this cycle, or leaves its word on the port. A withdrawal can
+  // outlast the low ready, so the lane also sees valid low with a changed word when it is ready again.
+  int withdrawn_left [Lanes] = '{default: 0};
+
+  always @(posedge core_clk) begin
+    if (random_drops) begin
+      #(DriveDelayNs);
+      for (int lane = 0; lane < Lanes; lane++) begin
+        if (!sym_ready[lane] && withdrawn_left[lane] == 0) begin
+          case (next_random() % 4)
+            0: withdrawn_left[lane] = 1 + next_random() % 4;
+            1: begin
+              sym_valid[lane] <= 1'b1;
+              sym_data[lane] <= random_symbol();
+              words_changed[lane]++;
+            end
+            default: ;
+          endcase
+        end
+        if (withdrawn_left[lane] > 0) begin
+          withdrawn_left[lane]--;
+          sym_valid[lane] <= 1'b0;
+          sym_data[lane] <= random_symbol();
+          if (offer_valid[lane]) words_withdrawn[lane]++;
+          if (offer_valid[lane] && sym_ready[lane]) words_withdrawn_ready[lane]++;
+        end
       end
     end
   end
@@ -1190,6 +1304,7 @@ module cdf_emulator_tb;
 
   task automatic report_figures();
     real rate [Lanes];
+    longint bubbles [Lanes];
     real lower;
     int latency;
     bit window_ok;
@@ -1200,6 +1315,20 @@ module cdf_emulator_tb;
                latency_max[0], latency_samples[0], latency_max[1], latency_samples[1]);
       $display("latency of tiles' first symbols: largest %0d cycles over %0d tiles", tile_start_latency_max,
                tile_start_samples);
+      if (cost_width < 16) begin
+        $display("two-pass latency: largest %0d cycles (lane 0 over %0d messages, lane 1 over %0d messages)",
+                 two_pass_latency_max[0] > two_pass_latency_max[1] ? two_pass_latency_max[0] : two_pass_latency_max[1],
+                 two_pass_samples[0], two_pass_samples[1]);
+      end
+    end
+    if (random_drops) begin
+      for (int lane = 0; lane < Lanes; lane++) begin
+        $display("lane %0d source: %0d cycles with the held word withdrawn (%0d of them with ready high), %0d with another word raised while ready is low",
+                 lane, words_withdrawn[lane], words_withdrawn_ready[lane], words_changed[lane]);
+        if (words_withdrawn_ready[lane] == 0 || words_changed[lane] == 0) begin
+          fail($sformatf("lane %0d: the source drops were not all made", lane));
+        end
+      end
     end
     if (!print_figures) return;
 
@@ -1212,9 +1341,18 @@ module cdf_emulator_tb;
       end else begin
         rate[lane] = real'(window_end_count[lane] - window_start_count[lane])
                      / real'(window_end_edge[lane] - window_start_edge[lane] + 1);
-        $display("lane %0d: %0d symbols in %0d cycles from edge %0d", lane,
-                 window_end_count[lane] - window_start_count[lane],
+        bubbles[lane] = window_end_bubbles[lane] - window_start_bubbles[lane];
+        $display("lane %0d: %0d symbols and %0d two-pass bubbles in %0d cycles from edge %0d", lane,
+                 window_end_count[lane] - window_start_count[lane], bubbles[lane],
                  window_end_edge[lane] - window_start_edge[lane] + 1, window_start_edge[lane]);
+
+        // every cycle takes a symbol or is the bubble behind a two-pass symbol
+        if (window_end_count[lane] - window_start_count[lane] + bubbles[lane]
+            < window_end_edge[lane] - window_start_edge[lane] + 1) begin
+          fail($sformatf("lane %0d: %0d symbols and %0d bubbles in %0d cycles, so some cycle took no symbol",
+                         lane, window_end_count[lane] - window_start_count[lane], bubbles[lane],
+                         window_end_edge[lane] - window_start_edge[lane] + 1));
+        end
       end
     end
     lower = rate[0] < rate[1] ? rate[0] : rate[1];
@@ -1223,7 +1361,12 @@ module cdf_emulator_tb;
     $display("FIGURE latency_cycles %0d", latency);
     $display("FIGURE latency_lane0_cycles %0d", latency_max[0]);
     $display("FIGURE latency_lane1_cycles %0d", latency_max[1]);
-    if (window_ok && lower < 1.0) fail($sformatf("throughput %0.4f symbols per cycle, below 1.0", lower));
+    if (cost_width < 16) begin
+      if (two_pass_samples[0] == 0 || two_pass_samples[1] == 0) fail("two-pass latency not measured on both lanes");
+      $display("FIGURE latency_two_pass_cycles %0d",
+               two_pass_latency_max[0] > two_pass_latency_max[1] ? two_pass_latency_max[0] : two_pass_latency_max[1]);
+    end
+    if (window_ok && cost_width >= 16 && lower < 1.0) fail($sformatf("throughput %0.4f symbols per cycle, below 1.0", lower));
     if (latency > MaxLatency) fail($sformatf("latency %0d cycles, above %0d", latency, MaxLatency));
   endtask
 

@@ -450,6 +450,27 @@ def case_backpressure():
     return case
 
 
+def case_source_drops():
+    case = Case("source_drops", 1313, "three tiles a lane offered from reset, for sources that drop their words")
+    rng = case.rng
+    small = [0, 1, 2, 3, 12, 13, 100, 101, 400, 511]
+    large = list(range(512, 527)) + [600, 639]
+    arrays = mixed_arrays(rng, small, large)
+    case.load_tables(arrays.tables)
+
+    for lane in (0, 1):
+        case.offer(lane, tile(traffic(arrays, 120)))
+        case.offer(lane, tile(traffic(arrays, 120)))
+        case.offer(lane, tile(traffic(arrays, 120), update=lane == 0, last=True))
+    case.frame_start()
+    case.frame_end(update=True)
+    case.poll(STATUS_HOLDS_UPDATE[0], STATUS_FLAGS | STATUS_LANES_OPEN)
+    case.drain()
+    case.snapshot()
+    case.read_back([2, 600])
+    return case
+
+
 def case_frames():
     case = Case("frames", 303, "frames of several tiles, reloads, early commands and saves")
     rng = case.rng
@@ -948,7 +969,8 @@ def case_abort():
 
 
 CASES = [case_workload, case_backpressure, case_frames, case_host, case_invalid,
-         case_saturation, case_protocol, case_reset_core, case_reset_fabric, case_abort]
+         case_saturation, case_protocol, case_reset_core, case_reset_fabric, case_abort,
+         case_source_drops]
 
 
 # writing and checking

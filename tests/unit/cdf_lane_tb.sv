@@ -475,9 +475,64 @@ module cdf_lane_tb;
     open_and_wait();
   endtask
 
+  // Forced runs drive the context port where the lane's assertions must stop it, at one known edge. The
+  // load_draining run loads at the edge that writes the closing tile end's update, so the lane is shut but
+  // not drained and the load also meets that update on the write port.
+  task automatic forced_access(input string kind);
+    logic [SymbolBits-1:0] word;
+    longint accept_cycle;
+
+    open_and_wait();
+    repeat (2) bench_cycle();
+    if (kind == "load_draining") begin
+      word = '0;
+      word[IndexBits-1:0] = IndexBits'(SmallArrays + 5);
+      word[AlphabetLsb +: 5] = 5'd16;
+      word[TileEndBit] = 1'b1;
+      word[LastTileBit] = 1'b1;
+      offers.push_back(word);
+      while (offers.size() != 0) begin
+        bench_cycle();
+      end
+      // the symbol is taken at the next edge, and its update is written three edges later
+      accept_cycle = cycle + 1;
+      while (cycle < accept_cycle + 2) begin
+        bench_cycle();
+      end
+      if (lane_open || lane_empty) begin
+        $display("ERROR: lane open %0d, empty %0d before the forced load", lane_open, lane_empty);
+        errors++;
+      end
+      load_large_enable = 1'b1;
+      load_large_row = 7'd5;
+    end else if (kind == "load_open") begin
+      load_small_enable = 4'b0001;
+      load_small_row = 7'd3;
+    end else if (kind == "save_open") begin
+      save_enable = 1'b1;
+      save_row = 7'd3;
+    end else begin
+      $display("ERROR: unknown forced access '%s'", kind);
+      errors++;
+    end
+    $display("FORCED %s at %0d ps", kind, longint'(($realtime + 0.625) * 1000.0));
+    bench_cycle();
+    load_small_enable = '0;
+    load_large_enable = 1'b0;
+    save_enable = 1'b0;
+    repeat (8) bench_cycle();
+    if (errors == 0) begin
+      $display("forced run ended");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
   initial begin
     int phase_symbols;
     int seed;
+    string forced_kind;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -502,6 +557,9 @@ module cdf_lane_tb;
     if (sym_ready || lane_open || !lane_empty || reload_request || holds_update || protocol_error) begin
       $error("lane state after reset");
       errors++;
+    end
+    if ($value$plusargs("forced=%s", forced_kind)) begin
+      forced_access(forced_kind);
     end
 
     // load every array, then read the store back through the save port
