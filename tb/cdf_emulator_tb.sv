@@ -489,6 +489,7 @@ module cdf_emulator_tb;
   int tile_start_samples = 0;
   longint accepted_total [Lanes];
   int latency_max [Lanes];
+  int latency_min [Lanes];
   int outstanding_max [Lanes];
   int latency_samples [Lanes];
   realtime last_progress = 0.0;
@@ -543,6 +544,7 @@ module cdf_emulator_tb;
       message_next[lane] = 0;
       accepted_total[lane] = 0;
       latency_max[lane] = 0;
+      latency_min[lane] = 1 << 30;
       outstanding_max[lane] = 0;
       latency_samples[lane] = 0;
       window_started[lane] = 1'b0;
@@ -732,6 +734,7 @@ module cdf_emulator_tb;
           if (single && !random_ready) begin
             latency_samples[lane]++;
             if (latency > latency_max[lane]) latency_max[lane] = latency;
+            if (latency < latency_min[lane]) latency_min[lane] = latency;
             if (tile_start) begin
               tile_start_samples++;
               if (latency > tile_start_latency_max) tile_start_latency_max = latency;
@@ -1361,6 +1364,8 @@ module cdf_emulator_tb;
     $display("FIGURE latency_cycles %0d", latency);
     $display("FIGURE latency_lane0_cycles %0d", latency_max[0]);
     $display("FIGURE latency_lane1_cycles %0d", latency_max[1]);
+    $display("FIGURE latency_lane0_min_cycles %0d", latency_min[0]);
+    $display("FIGURE latency_lane1_min_cycles %0d", latency_min[1]);
     if (cost_width < 16) begin
       if (two_pass_samples[0] == 0 || two_pass_samples[1] == 0) fail("two-pass latency not measured on both lanes");
       $display("FIGURE latency_two_pass_cycles %0d",

@@ -1,0 +1,72 @@
+.. Written by scripts/latency_doc.py (make latency-doc) from the logs of make latency.
+   Edit the generator and run it again rather than editing this page.
+
+Latency of cdf_emulator
+=======================
+
+Mode decision schedules on the time from a symbol's acceptance at the west
+port to the transfer of its cost message at the east port. The specification
+bounds it at 10 ``core_clk`` cycles for every symbol on a single-pass array
+while ``cost*_ready`` is high, and the pipeline is built to take 9. The
+top-level testbench measures it on every message of its sustained workload
+(``+test=workload``, both lanes offered a symbol every cycle, same-array runs
+included, ``cost*_ready`` held high) and fails the run on any message above
+the bound. We run that workload on the RTL and on the final netlist, both
+under Verilator without delays, so the figures are whole cycles.
+
+.. list-table:: Latency in core_clk cycles, acceptance edge to transfer edge
+   :header-rows: 1
+   :widths: 10 14 16 18 18 10
+
+   * - lane
+     - messages
+     - smallest
+     - largest, RTL
+     - largest, netlist
+     - bound
+   * - 0
+     - 2000
+     - not reported
+     - 9
+     - 9
+     - 10
+   * - 1
+     - 2000
+     - not reported
+     - 9
+     - 9
+     - 10
+
+The slower lane took 1.0000 symbols per cycle over its steady window on the
+netlist (1.0000 on the RTL).
+
+The testbench prints the largest latency of each lane and the number of
+messages it measured, not the smallest, so no minimum is given here. A
+``FIGURE latency_lane0_min_cycles`` and ``latency_lane1_min_cycles`` line
+from the testbench would be taken into the table by the generator.
+
+Only the workload run is repeated on the netlist, from one seed. The
+testbench's other runs (back-pressure, frames and tile reloads, host access,
+resets) run on the RTL alone.
+
+Source of the figures
+---------------------
+
+.. list-table:: Run that made this page
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - generator
+     - ``scripts/latency_doc.py``, on the logs of ``make latency``
+   * - command
+     - ``make latency-doc GATE_NETLIST=/var/cache/krabi/first_pass/final/cdf_emulator.v GATE_BUILD=build/power-latency/gate LATENCY_RUN='first full pass (commit 7bbca99), netlist of its final stage'``
+   * - checkout (RTL, testbench, cases)
+     - ``54bf823170e50fc0566ccbc7086266937e3c0e40``
+   * - netlist
+     - first full pass (commit 7bbca99), netlist of its final stage, ``/var/cache/krabi/first_pass/final/cdf_emulator.v``
+   * - netlist sha256
+     - ``88bb29b75442f5b9444579706163d378166fdf85141d4f9eff5afdd6fd2cc424``
+   * - logs
+     - ``build/power-latency/gate/latency/rtl/workload.log``, ``build/power-latency/gate/latency/netlist/workload.log``
