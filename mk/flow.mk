@@ -6,7 +6,7 @@ PYTHON_EXE ?= python3
 export FLOW_BUILD FLOW_RTL THREADS PYTHON_EXE
 
 FLOW_COMMON := flow/config.tcl
-FLOW_SDC := $(wildcard flow/constraints/*.sdc)
+FLOW_SDC := $(filter-out flow/constraints/handoff_%,$(wildcard flow/constraints/*.sdc))
 FLOW_TOOLS := $(shell yosys -V; openroad -version)
 
 # A stage runs again only when the content of its inputs changes: the hash of
