@@ -89,7 +89,7 @@ register is put in the floorplan below.
    * - 0
      - intake register (skid output), forwarding match flags, alphabet
        class, store select and forwarded rate flags
-     - planned at the west edge, placed beside the read logic (x 175 to 205)
+     - west gap, in front of the lane's west pins (x 64 to 76)
    * - 1
      - the macros latch the read address (four-symbol bank or the four
        sixteen-symbol macros)
@@ -103,7 +103,7 @@ register is put in the floorplan below.
      - between the row and the centre line, toward its east end
    * - 4
      - second cost stage (log2 table, sixteen costs)
-     - east of the macro row (x 173 and beyond)
+     - east of the macro row (x 193 and beyond)
    * - 5, 6, 7
      - bus stations
      - along the lane's band in the east half
@@ -321,13 +321,13 @@ its taps.
      - one fakeram7_64x256 flush north, one flush south, pins east toward
        the lanes, an 8.5 um gap on the centre line
    * - lane 0 store row
-     - 72 to 173, flush north
+     - 92 to 193, flush north
      - four mirrored pairs (MY and R0), each pair's pins facing a shared
        6 um channel, 3 um between pairs. Pairs from west: four-symbol banks
        0 and 1, sixteen-symbol macros 0 and 1, 2 and 3, four-symbol banks 2
        and 3, so the wide store sits nearest the update logic.
    * - lane 1 store row
-     - 72 to 173, flush south
+     - 92 to 193, flush south
      - the mirror image of lane 0 about the centre line (R180 and MX)
 
 The saved store first stood east of the lane rows (x 130 to 190), as a wall
@@ -337,20 +337,37 @@ and global routing of the trial netlist left two thirds of its overflow over
 the column (runs/ clock tree record). At the west edge the column is crossed
 only by the 52 symbol pins' wires.
 
+A pin channel carries the pins of its two macros, 146 signal pins each on
+M4, out to the band on the vertical layers. M3, M5 and M7 give 28, 21 and
+16 tracks per um, so the 292 pins need 4.5 um of channel at full use and
+6.2 um leaves a third of the tracks for the M5 supply straps and for wires
+that pass along the channel. At global route the busiest channel mouth used
+44% of its tracks in the first full pass and 47% in the trial of the present
+floorplan (runs/ route demand record).
+
+The gap between the saved store's column and the lane rows was 10 um in the
+first full pass. The host interface, its staging banks and the copy
+datapath then had nowhere to stand but the band between the rows, where 510
+staging flops and 170 of the slave's took room that the update loops needed,
+and global routing found 1,809 nets crossing 2,059 tracks at the band's
+busiest cut (88%). The gap is now 30 um, the rows start at x 92, and the
+north pins stand over the gap (runs/ route demand record).
+
 Logic regions
 ~~~~~~~~~~~~~
 
-* West gap (x 62 to 72): left to the placer. The intakes and credit
-  counters were planned here, in front of the pins, but the placer sets them
-  at x 175 to 220 beside the read logic that they feed. The symbol wires then
-  run about 180 um, 150 to 170 ps against the 760 ps that the west port
-  leaves (Bus plan of cdf_emulator).
+* West gap (x 64 to 91): each lane's intake register, credit counter and
+  ready register in front of its west pins, then the AHB slave, its
+  registers, the bridge and the copy datapath, below their north pins and
+  beside the saved store. The placement stage sets the intake flops there
+  and holds them through global placement, since the placer left to itself
+  put them 180 um from their pins, beside the read logic.
 * Centre band (between the two store rows): each lane's ``context_adapt``
   and first cost stage sit between its row and the centre line, lane 0 to
   the north, beside the macro pins.
-* East half (x 173 to 308): the second cost stages, the bus stations, the
-  cost queues at the east edge, and the AHB slave, its registers and the
-  bridge at the north edge near their pins.
+* East region (x 193 to 308): the second cost stages, the bus stations, and
+  the cost queues, whose heads the placement stage holds at the east edge in
+  front of their pins.
 
 Lane 0 runs in the north half and lane 1 in the south half throughout, so
 each lane's bus stays in its own band.
@@ -377,8 +394,8 @@ Pins and layers
    * - north
      - ``ahb_*``, clocks, resets, scan (108 pins)
      - M5
-     - ``core_clk`` at the centre (x 155.2), the AHB pins over the east half
-       away from the macros
+     - ``core_clk`` at the centre (x 155.2), the others from x 64 over the
+       west gap at 0.48 um pitch
 
 Signal routing uses M1 to M7. M8 and M9 belong to the chip grid. The Bus
 plan of cdf_emulator gives each station's placed position and each bus's
@@ -388,14 +405,20 @@ Clocks
 ------
 
 ``core_clk`` enters at the north centre, over the east end of lane 0's row,
-and the tree builder sets its root near the centre of the registers. The macros' clock pins hang on the same
-register tree as the flops, not on a separate macro tree, so the update loop
-sees macro and register clocks from one balanced tree. The port registers
+and the tree builder sets its root near the centre of the registers. The
+macros' clock pins hang on the same register tree as the flops, not on a
+separate macro tree, each on a buffer of its own. A macro's read data starts
+the update loop's critical path, so its clock is taken higher in the tree
+than the registers' leaves, until it arrives at least 50 ps ahead of their
+mean insertion delay. The write side then has 50 ps more hold margin and 50
+ps less setup margin, of which it has most of a cycle. The tree builder
+sizes its wires for 60 ps of slew at SS, so every clock pin meets
+sign-off's 60 ps at the typical corner. The port registers
 (intake, ready, queue heads) are kept near the tree's mean insertion delay,
 within the sign-off skew bound. After the tree is built the constraints are
 read again, so port budgets are taken against the propagated clock.
 
-``fabric_clk`` enters over the east half next to the AHB pins and drives
+``fabric_clk`` enters over the west gap next to the AHB pins and drives
 only the slave, its registers and the bridge's fabric half.
 
 Clock gates (the ``clock_gate`` wrapper around ICGx1) gate every register
@@ -419,9 +442,17 @@ mode both clocks run at 10 ns.
 Power
 -----
 
-The twenty macros draw 2 mW each when accessed every cycle, and the logic
-about 20 to 40 mW, so the block takes about 60 to 80 mW at the typical
-corner. The static drop allowed is 3% of the supply on each rail, as the
+The specification takes each of the twenty macros at 2 mW when accessed
+every cycle, 40 mW in all. The kit's macro views charge 1.345 pJ on each
+edge of every clock pin whatever the enables, so a register file with its
+two clock pins shows 4.3 mW and a single-port RAM 2.15 mW. Sign-off adds the
+specification's 2 mW on top of that, so its 132.81 mW for the first full
+pass counts the macros twice (make power-breakdown: logic 11.36 mW, macro
+views 81.45 mW, the specification's macros 40 mW). The logic is below the 20
+to 40 mW first estimated, because most registers sit behind clock gates and
+the workload's lanes carry symbols in under half of its cycles. With the
+specification's macro figure the block takes about 51 mW on the workload
+(estimate). The static drop allowed is 3% of the supply on each rail, as the
 block's own share from the chip grid's feed points.
 
 The block's grid has M1 and M2 rails on the rows, straps on M5 (vertical)

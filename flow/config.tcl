@@ -88,9 +88,11 @@ set large_store_pattern *large*
 set saved_small_master fakeram_256x64
 set saved_large_master fakeram7_64x256
 # The saved store's column stands at the west edge; the channel lies between
-# its two pairs, the gap between it and the lane rows holds the copy and intake logic.
+# its two pairs. The gap between it and the lane rows holds the copy datapath,
+# the host interface and the intakes, so that only the update loops sit
+# between the rows.
 set saved_store_channel 10.0
-set saved_store_lane_gap 10.0
+set saved_store_lane_gap 30.0
 
 # pins
 set west_pin_layers {M4 M6}
@@ -98,13 +100,49 @@ set east_pin_layers {M4 M6}
 set north_pin_layer M5
 set east_pin_pitch 0.24
 set west_pin_pitch 0.48
-set north_pin_pitch 0.72
+set north_pin_pitch 0.48
 
 # power grid
 set grid_top_layer M7
 
+# global route
+# M8 and M9 belong to the chip grid. Clock nets stay on M4 and above, where
+# the resistance is lower. The west-to-east buses load the horizontal layers:
+# with 0.25 on every layer, M2, M4 and M6 overflowed while the vertical layers
+# stayed under a third full. M4 and M6 give up less of their tracks; M2 keeps
+# the platform's figure for pin access.
+proc global_route_layers {} {
+  global routing_top_layer
+  set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
+  set_global_routing_layer_adjustment M2-$routing_top_layer 0.25
+  set_global_routing_layer_adjustment M4 0.10
+  set_global_routing_layer_adjustment M6 0.10
+}
+
+# fill
+# Fill and decaps go in before the router, which then keeps its wires clear of
+# them; decaps added after routing can break spacing to the wires. Each
+# flavor's fill sits beside its own cells, so that implants stay whole.
+set fill_cells {FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_}
+proc insert_fill {} {
+  global fill_cells vt_flavors vt_suffix
+  set fill_masters {}
+  foreach vt $vt_flavors {
+    foreach cell $fill_cells {
+      lappend fill_masters $cell[dict get $vt_suffix $vt]
+    }
+  }
+  filler_placement $fill_masters
+  check_placement
+  global_connect
+}
+
 # placement
 set place_density 0.60
+# Regions for the port registers reach this far in from the saved store's
+# column (west) and the core edge (east), and this far past the pins' span.
+set port_region_depth 12.0
+set port_region_margin 4.0
 set timing_reweight_overflow {30}
 # Inputs with no input delay: the asynchronous resets, and scan data until the chains exist
 set undelayed_inputs {core_rst_n fabric_rst_n scan_in*}

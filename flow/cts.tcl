@@ -6,17 +6,7 @@ set_thread_count $::env(THREADS)
 set out_dir $build_dir/cts
 file mkdir $out_dir
 
-# The macros have a typical view only, so both corners take it.
-foreach lef [cell_lefs] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib [concat [corner_libs SS] [macro_libs]] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat [corner_libs FF] [macro_libs]] {
-  read_liberty -corner fast $lib
-}
+read_corner_views
 read_db $build_dir/place/$design.odb
 
 set block [ord::get_db_block]
@@ -68,12 +58,17 @@ foreach master $macro_masters {
       set root [$iterm getNet]
       $iterm disconnect
     }
-    lappend macro_clocks [list [sta::sta_to_db_inst $cell] $root $pins]
+    lappend macro_clocks [list [sta::sta_to_db_inst $cell] $root $pins $cell]
   }
 }
 puts "macros taken off their clock net: [llength $macro_clocks]"
 
 # clock trees
+# The tree builder sizes its wires against the Liberty limit of 320 ps; at
+# that setting the staging bank's gated leaves reached 81 ps at SS and 73 ps
+# at TT, where sign-off allows 60. A limit of 60 ps at SS keeps every clock
+# pin under it at TT.
+configure_cts_characterization -max_slew 60
 set clock_buffer BUFx12_ASAP7_75t_$primary_suffix
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -sink_clustering_enable
 set cells_tree [count_cells]
@@ -123,6 +118,7 @@ proc driver_location {net} {
 # delayed their clock by over 200 ps and slowed the flops' edges on that leaf.
 set leaves_of {}
 set macro_buffers 0
+set macro_feeds {}
 foreach entry $macro_clocks {
   lassign $entry macro root pins
   if {![dict exists $leaves_of [$root getName]]} {
@@ -164,8 +160,77 @@ foreach entry $macro_clocks {
   }
   puts [format "%s on %s beside the leaf %s, %.1f um away" [$macro getName] [$buffer getName] \
     [$best getName] [expr {$best_distance / 1000.0}]]
+  lappend macro_feeds $buffer [lindex $entry 3]
   incr macro_buffers
 }
+
+# macro insertion delay
+# A macro's read data starts the update loop's critical path, so its clock
+# is taken earlier than the registers': each macro buffer climbs the tree one
+# level a round until its clock pins arrive at least macro_clock_lead ahead of
+# the registers' mean. The write side then gains hold margin and gives up the
+# same amount of setup, of which it has most of a cycle.
+set macro_clock_lead 50.0
+proc register_mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+proc macro_arrival {cell} {
+  set latest 0.0
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_clock]} {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  return $latest
+}
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+set register_mean [register_mean_arrival core_clk]
+set macro_target [expr {$register_mean - $macro_clock_lead}]
+proc macro_path_slack {direction cells} {
+  set paths [find_timing_paths -$direction $cells -path_delay max -scenes slow -group_path_count 1]
+  return [get_property [lindex $paths 0] slack]
+}
+set macro_cells [lmap {buffer cell} $macro_feeds { set cell }]
+set arrivals_before [lmap {buffer cell} $macro_feeds { macro_arrival $cell }]
+set read_before [macro_path_slack from $macro_cells]
+set write_before [macro_path_slack to $macro_cells]
+for {set round 0} {$round < 10} {incr round} {
+  set climbed 0
+  foreach {buffer cell} $macro_feeds {
+    if {[macro_arrival $cell] <= $macro_target} continue
+    set feed [[$buffer findITerm A] getNet]
+    set driver ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    incr climbed
+  }
+  if {$climbed == 0} break
+  estimate_parasitics -placement
+  puts [format "macro clock round %d: %d buffers one level up" $round $climbed]
+}
+set arrivals_after [lmap {buffer cell} $macro_feeds { macro_arrival $cell }]
+set read_after [macro_path_slack from $macro_cells]
+set write_after [macro_path_slack to $macro_cells]
+set macro_clock_summary [format "macro clocks at SS: registers' mean %.1f ps, macros %.1f to %.1f ps before the climb, %.1f to %.1f ps after (target %.1f)" \
+  $register_mean [tcl::mathfunc::min {*}$arrivals_before] [tcl::mathfunc::max {*}$arrivals_before] \
+  [tcl::mathfunc::min {*}$arrivals_after] [tcl::mathfunc::max {*}$arrivals_after] $macro_target]
+append macro_clock_summary [format "\n  worst setup slack at SS before repair: macro reads %.1f ps before, %.1f ps after; macro writes %.1f ps before, %.1f ps after" \
+  $read_before $read_after $write_before $write_after]
+puts $macro_clock_summary
 
 # Port budgets count from the built tree once the constraints are read again.
 set ::clock_tree_built 1
@@ -255,6 +320,42 @@ for {set round 0} {$round < 16} {incr round} {
 }
 elapsed "clock gate balance"
 
+# far clock sinks
+# The tree builder leaves a few gated leaves whose sinks stand 100 um from
+# their driver: two of u_lane1.u_adapt.info_clk's eight flops reached 84 ps
+# at SS. The sinks of a net that pass clock_slew_target get a buffer of
+# their own, set at their centre.
+set clock_slew_target 55.0
+estimate_parasitics -placement
+set slow_sinks {}
+foreach clock {core_clk fabric_clk} {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_target} {
+      dict lappend slow_sinks [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+  }
+}
+set far_buffers 0
+dict for {name pins} $slow_sinks {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2000.0 / [llength $pins]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2000.0 / [llength $pins]}]
+  }
+  insert_buffer -buffer_cell $clock_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -location [list $x $y] \
+    -buffer_name far_clock_buffer_$far_buffers -net_name far_clock_$far_buffers
+  foreach net [$block getNets] {
+    if {[string match far_clock_$far_buffers* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  incr far_buffers
+}
+puts "far clock sinks: [llength [concat {*}[dict values $slow_sinks]]] on $far_buffers nets"
+elapsed "far clock sinks"
+
 estimate_parasitics -placement
 repair_clock_nets
 set cells_clock [count_cells]
@@ -295,8 +396,9 @@ report_clock_skew -hold -scenes fast
 set skew_log [utl::teeStringEnd]
 puts $report $skew_log
 
+note $macro_clock_summary
 note "cells: $cells_placed placed, [expr {$cells_scan - $cells_placed}] for scan, [expr {$cells_tree - $cells_scan}] by the tree builder,\
- $macro_buffers macro clock buffers, $gate_delays before clock gates, [expr {$cells_clock - $cells_tree - $macro_buffers - $gate_delays}] by clock-net repair, [expr {$cells_setup - $cells_clock}] by setup repair,\
+ $macro_buffers macro clock buffers, $gate_delays before clock gates, $far_buffers for far clock sinks, [expr {$cells_clock - $cells_tree - $macro_buffers - $gate_delays - $far_buffers}] by clock-net repair, [expr {$cells_setup - $cells_clock}] by setup repair,\
  [expr {$cells_hold - $cells_setup}] by hold repair, [count_cells] now"
 
 close $report

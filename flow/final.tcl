@@ -6,17 +6,8 @@ set_thread_count $::env(THREADS)
 set out_dir $build_dir/final
 file mkdir $out_dir
 
-foreach lef [cell_lefs] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib [concat [corner_libs SS] [macro_libs]] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat [corner_libs FF] [macro_libs]] {
-  read_liberty -corner fast $lib
-}
-read_db $build_dir/route/$design.odb
+read_corner_views
+read_db $build_dir/eco/$design.odb
 set block [ord::get_db_block]
 
 set report [open $out_dir/final.txt w]
@@ -27,7 +18,7 @@ proc note {text} {
 }
 
 # routing result
-set drc [open $build_dir/route/route_drc.rpt]
+set drc [open $build_dir/eco/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $drc]]
 close $drc
 set unrouted 0

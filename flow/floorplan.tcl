@@ -320,13 +320,13 @@ foreach lane {0 1} {
   place_side east $east $east_pin_layers [expr {$centre - $east_pin_pitch * [llength $east] / 2}] $east_pin_pitch
 }
 
-# North pins stand east of the lane rows and the centre, over the host
-# interface; core_clk enters at the centre.
+# North pins stand over the west gap, where the host interface meets the
+# copy datapath and the saved store; core_clk enters at the centre.
 set north [concat fabric_clk fabric_rst_n \
   ahb_hsel [bus_order ahb_haddr*] [bus_order ahb_htrans*] ahb_hwrite [bus_order ahb_hsize*] \
   [bus_order ahb_hwdata*] ahb_hready ahb_hreadyout ahb_hresp [bus_order ahb_hrdata*] \
   core_rst_n scan_mode scan_enable [bus_order scan_in*] [bus_order scan_out*]]
-set north_start [expr {max($row_east, $core_llx + $core_width / 2) + 10.0}]
+set north_start [expr {$column_east + 2.0}]
 if {$north_start + $north_pin_pitch * [llength $north] > $core_urx} {
   error "north pins run past the core's east edge"
 }

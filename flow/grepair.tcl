@@ -6,16 +6,7 @@ set_thread_count $::env(THREADS)
 set out_dir $build_dir/grepair
 file mkdir $out_dir
 
-foreach lef [cell_lefs] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib [concat [corner_libs SS] [macro_libs]] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat [corner_libs FF] [macro_libs]] {
-  read_liberty -corner fast $lib
-}
+read_corner_views
 read_db $build_dir/groute/$design.odb
 if {![grt::have_routes]} {
   error "the global-route database holds no routes"
@@ -29,11 +20,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use [get_lib_cells $dont_use]
 unset_dont_use [get_lib_cells SDFH*]
 
-# As in the global-route stage
-set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
-set_global_routing_layer_adjustment M2-$routing_top_layer 0.25
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M6 0.10
+global_route_layers
 
 set start [clock seconds]
 proc elapsed {step} {

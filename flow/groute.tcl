@@ -6,16 +6,7 @@ set_thread_count $::env(THREADS)
 set out_dir $build_dir/groute
 file mkdir $out_dir
 
-foreach lef [cell_lefs] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib [concat [corner_libs SS] [macro_libs]] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat [corner_libs FF] [macro_libs]] {
-  read_liberty -corner fast $lib
-}
+read_corner_views
 read_db $build_dir/cts/$design.odb
 
 set ::clock_tree_built 1
@@ -24,18 +15,7 @@ read_flow_constraints
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
-# routing layers
-# M8 and M9 belong to the chip grid. Clock nets stay on M4 and above, where
-# the resistance is lower.
-set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
-
-# The west-to-east buses load the horizontal layers: with 0.25 on every layer,
-# M2, M4 and M6 overflowed while the vertical layers stayed under a third
-# full. M4 and M6 give up less of their tracks; M2 keeps the platform's
-# figure for pin access.
-set_global_routing_layer_adjustment M2-$routing_top_layer 0.25
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M6 0.10
+global_route_layers
 
 # clock rules
 # The tree builder gives its root nets double spacing. Against overflow the
@@ -54,7 +34,7 @@ puts "non-default rules removed from $ruled clock nets"
 # global route
 set start [clock seconds]
 utl::teeStringBegin
-global_route -congestion_iterations 30 -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
 set route_log [utl::teeStringEnd]
 puts [format "global_route done at %d s" [expr {[clock seconds] - $start}]]
 

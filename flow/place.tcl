@@ -79,6 +79,135 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use [get_lib_cells $dont_use]
 unset_dont_use [get_lib_cells SDFH*]
 
+# placement regions
+# Each lane's intake, credit counter and ready register stand in the west gap
+# in front of the lane's west pins, and its queue head in front of its east
+# pins, so that the port wires stay inside the block's edge rows. The placer
+# left to itself put the intakes 180 um from their pins, beside the read logic.
+proc flops_matching {patterns} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend insts $inst
+        break
+      }
+    }
+  }
+  return $insts
+}
+
+proc pin_span {pattern} {
+  set low 1e12
+  set high -1e12
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    set low [expr {min($low, [$box yMin])}]
+    set high [expr {max($high, [$box yMax])}]
+  }
+  return [list $low $high]
+}
+
+# Each flop is set in the row in front of its own pin where it drives a port
+# (the queue head), else spread over the box's rows in name order, and held
+# there through global placement; legalization and repair may then move it
+# by a few sites. Exclusive fences made the placer diverge (GPL-0304) on
+# boxes this small, and inclusive regions were ignored.
+proc place_region {name side box insts} {
+  global held
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set row_origin [[$block getCoreArea] yMin]
+  lassign $box x_low y_low x_high y_high
+  set first [expr {int(ceil(double($y_low - $row_origin) / $row_height))}]
+  set last [expr {int(floor(double($y_high - $row_origin) / $row_height)) - 1}]
+  set rows [expr {$last - $first + 1}]
+  set east [expr {$side eq "east"}]
+  set cursor {}
+  for {set row $first} {$row <= $last} {incr row} {
+    dict set cursor $row [expr {$east ? $x_high : $x_low}]
+  }
+  set named [lmap inst $insts { list [$inst getName] $inst }]
+  set index 0
+  foreach pair [lsort -dictionary -index 0 $named] {
+    lassign $pair inst_name inst
+    regsub {\$.*} [string map {\\ {}} $inst_name] {} port
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL"} {
+      set pin_box [$bterm getBBox]
+      set want [expr {int((([$pin_box yMin] + [$pin_box yMax]) / 2 - $row_origin) / $row_height)}]
+    } else {
+      set want [expr {$first + $index * $rows / [llength $insts]}]
+    }
+    set want [expr {min($last, max($first, $want))}]
+    set width [[$inst getMaster] getWidth]
+    set placed 0
+    for {set step 0} {$step < $rows && !$placed} {incr step} {
+      foreach row [list [expr {$want - $step}] [expr {$want + $step}]] {
+        if {$placed || ![dict exists $cursor $row]} continue
+        set x [dict get $cursor $row]
+        if {$east && $x - $width >= $x_low} {
+          set x [expr {$x - $width}]
+          dict set cursor $row $x
+        } elseif {!$east && $x + $width <= $x_high} {
+          dict set cursor $row [expr {$x + $width}]
+        } else {
+          continue
+        }
+        $inst setLocation $x [expr {$row_origin + $row * $row_height}]
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        set placed 1
+      }
+    }
+    if {!$placed} {
+      error "region $name: no room for [$inst getName] in $box"
+    }
+    incr index
+  }
+  puts "region $name: [llength $insts] flops held in $box"
+}
+
+set held {}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set column_east [$core xMin]
+set row_west [$core xMax]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $saved_large_master} {
+    set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
+  } elseif {$master eq "fakeregfile_128x64"} {
+    set row_west [expr {min($row_west, [[$inst getBBox] xMin])}]
+  }
+}
+set halo [expr {round($macro_halo * $dbu)}]
+set west_low [expr {$column_east + $halo}]
+set west_high [expr {min($row_west - $halo, $west_low + round($port_region_depth * $dbu))}]
+set east_high [$core xMax]
+set east_low [expr {$east_high - round($port_region_depth * $dbu)}]
+set margin [expr {round($port_region_margin * $dbu)}]
+# A region keeps to its lane's half of the core.
+set centre [expr {([$core yMin] + [$core yMax]) / 2}]
+proc lane_span {lane pattern} {
+  global margin core centre
+  lassign [pin_span $pattern] low high
+  set half_low [expr {$lane == 0 ? $centre : [$core yMin]}]
+  set half_high [expr {$lane == 0 ? [$core yMax] : $centre}]
+  return [list [expr {max($half_low, $low - $margin)}] [expr {min($half_high, $high + $margin)}]]
+}
+foreach lane {0 1} {
+  lassign [lane_span $lane sym${lane}_*] low high
+  place_region intake_$lane west [list $west_low $low $west_high $high] \
+    [flops_matching [list u_lane${lane}.intake_word* u_lane${lane}.event_accepted* u_lane${lane}.u_intake.*]]
+  lassign [lane_span $lane cost${lane}_*] low high
+  place_region queue_head_$lane east [list $east_low $low $east_high $high] \
+    [flops_matching [list cost${lane}_data* u_lane${lane}.u_queue.head_valid*]]
+}
+
 # placement
 set start [clock seconds]
 proc elapsed {step} {
@@ -89,6 +218,16 @@ proc elapsed {step} {
 # the whole netlist on a crude placement and took most of the run.
 global_placement -timing_driven -timing_driven_net_reweight_overflow $timing_reweight_overflow -density $place_density
 elapsed global_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# port buffers
+# Every data port meets one buffer beside its pin, so that the neighbours see
+# one known load and the wire inside is driven by a cell of the block.
+buffer_ports -inputs -outputs
+elapsed buffer_ports
+
 estimate_parasitics -placement
 repair_design
 elapsed repair_design

@@ -13,33 +13,16 @@ if {![grt::have_routes]} {
   error "the global-route database holds no routes"
 }
 
-# fill
-# Fill and decaps go in before the router, which then keeps its wires clear of
-# them; decaps added after routing can break spacing to the wires.
-set fill_cells {FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_}
-# Each flavor's fill sits beside its own cells, so that implants stay whole.
-set fill_masters {}
-foreach vt $vt_flavors {
-  foreach cell $fill_cells {
-    lappend fill_masters $cell[dict get $vt_suffix $vt]
-  }
-}
-filler_placement $fill_masters
-check_placement
-global_connect
+insert_fill
 
 # detailed route
-# The router stops after iteration 3 (four iterations), about 100 minutes at
-# fourteen threads: on the first full pass the first iteration left 51,170
-# violations, mostly M2 shorts and end-of-line keep-outs in the centre band,
-# and each later one took over half an hour at eight threads.
-set route_iterations 3
+# The router runs to its own iteration limit; a capped run leaves shorts that
+# LVS and DRC find later.
 set start [clock seconds]
 set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
 detailed_route \
   -output_drc $out_dir/route_drc.rpt \
   -output_maze $out_dir/maze.log \
-  -droute_end_iter $route_iterations \
   -verbose 1
 puts [format "detailed_route done at %d s" [expr {[clock seconds] - $start}]]
 

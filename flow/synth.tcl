@@ -16,6 +16,11 @@ foreach lib [concat $cell_libs [macro_libs]] {
 read_slang --top $design --ignore-assertions {*}$rtl_files
 hierarchy -check -top $design
 
+# Memory inference keeps each array at its own width: widened words would name
+# their flops after one slot and break the register names that sign-off compares.
+yosys proc
+yosys memory -nowiden
+
 # generic synthesis, flat
 # The stock full-adder map is left out because it was slower at this period.
 synth -flatten -top $design -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -1,4 +1,18 @@
-# Constraints and timing summaries shared by the stages after placement
+# Views, constraints and timing summaries shared by the stages after placement
+
+# The macros have a typical view only, so both corners take it.
+proc read_corner_views {} {
+  foreach lef [cell_lefs] {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib [concat [corner_libs SS] [macro_libs]] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat [corner_libs FF] [macro_libs]] {
+    read_liberty -corner fast $lib
+  }
+}
 
 # A name in the SDC that matches nothing is only a warning to the timer: catch it here.
 proc read_checked {file} {

@@ -2,7 +2,7 @@
 
 # The thread count is one of each stage's settings, since the results of
 # repair and routing can change with it.
-.PHONY: cts groute grepair route final
+.PHONY: cts groute grepair route eco final route-demand
 
 cts: place
 	$(call flow_stage,cts,$(FLOW_BUILD)/place/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/scan.tcl flow/timing.tcl flow/cts.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,openroad -no_init -exit flow/cts.tcl)
@@ -12,6 +12,13 @@ cts: place
 groute: cts
 	$(call flow_stage,groute,$(FLOW_BUILD)/cts/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/groute.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,env QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/groute.tcl)
 	@cat $(FLOW_BUILD)/groute/groute.txt
+	$(MAKE) --no-print-directory route-demand
+
+# Demand across the lane band and the pin channels, from the global route's guides
+route-demand:
+	DEMAND_INPUT=$(FLOW_BUILD)/groute/cdf_emulator.odb DEMAND_REPORT=$(FLOW_BUILD)/groute/demand.txt \
+	  openroad -no_init -exit scripts/route_demand.tcl > $(FLOW_BUILD)/groute/demand.log 2>&1 \
+	  || { tail -5 $(FLOW_BUILD)/groute/demand.log; exit 1; }
 
 grepair: groute
 	$(call flow_stage,grepair,$(FLOW_BUILD)/groute/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/grepair.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,openroad -no_init -exit flow/grepair.tcl)
@@ -22,6 +29,11 @@ ROUTE_THREADS ?= 14
 route: grepair
 	$(call flow_stage,route,$(FLOW_BUILD)/grepair/inputs.sha256 $(FLOW_COMMON) flow/route.tcl,THREADS=$(ROUTE_THREADS) $(FLOW_TOOLS),cdf_emulator.odb,env THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/route.tcl)
 
-final: route
-	$(call flow_stage,final,$(FLOW_BUILD)/route/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/final.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.gds,env QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/final.tcl)
+# The ECO round reroutes what its repair touched, on the router's threads.
+eco: route
+	$(call flow_stage,eco,$(FLOW_BUILD)/route/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/eco.tcl,THREADS=$(ROUTE_THREADS) $(FLOW_TOOLS),cdf_emulator.odb,env THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/eco.tcl)
+	@cat $(FLOW_BUILD)/eco/eco.txt
+
+final: eco
+	$(call flow_stage,final,$(FLOW_BUILD)/eco/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/final.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.gds,env QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/final.tcl)
 	@cat $(FLOW_BUILD)/final/final.txt

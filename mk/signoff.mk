@@ -13,7 +13,7 @@ check-final: final
 	  grep -q "^FLOORPLAN CHECK PASS" $(FLOW_BUILD)/check_final.log && [ $$status -eq 0 ] || { tail -5 $(FLOW_BUILD)/check_final.log; exit 1; }
 
 # Each check runs even when an earlier one fails, and every failure is named.
-OWN_CHECKS := reset-xcheck check-final check-bus-plan scan-sim latency
+OWN_CHECKS := reset-xcheck check-final check-bus-plan scan-sim latency handoff-check
 own-checks: final
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -23,9 +23,12 @@ own-checks: final
 	echo "own checks passed: $(OWN_CHECKS)"
 
 # The sign-off run follows the project's checks whatever their outcome, so
-# that both verdicts are on record. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# that both verdicts are on record; the hand-off views are built first, since
+# sign-off holds the committed abstracts to them. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: final
+	@$(MAKE) --no-print-directory handoff
 	@$(MAKE) --no-print-directory own-checks; own=$$?; \
 	signoff run signoff/cdf_emulator.toml -j $(THREADS) $(SIGNOFF_ARGS); verdict=$$?; \
 	[ $$own -eq 0 ] && [ $$verdict -eq 0 ]
