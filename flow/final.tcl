@@ -67,6 +67,21 @@ timing_summary $out_dir
 note "clock tree at SS (latency from the port, slew at the clock pins)"
 clock_summary
 
+# The credit return crosses the block in one cycle, from the flop beside each
+# queue to the credit counter in front of the west pins.
+foreach lane {0 1} {
+  set from [get_cells -quiet u_lane${lane}.credit_return*]
+  set to [get_cells -quiet u_lane${lane}.u_intake.credits*]
+  if {[llength $from] == 0 || [llength $to] == 0} {
+    error "no credit return registers in lane $lane"
+  }
+  set path [lindex [find_timing_paths -from $from -to $to -path_delay max -scenes slow -group_path_count 1] 0]
+  set start [[sta::sta_to_db_inst $from] getBBox]
+  set end [[sta::sta_to_db_inst [lindex $to 0]] getBBox]
+  note [format "  credit return, lane %d: setup slack at SS %.1f ps over %.0f um in x" $lane [get_property $path slack] \
+    [expr {abs([$start xMin] - [$end xMin]) / 1000.0}]]
+}
+
 # area
 set cell_area 0.0
 set cells 0
