@@ -25,8 +25,8 @@ Each lane's pins stand in front of its own band, lane 0 in the north half and
 lane 1 in the south half. On the west and east edges the pins alternate
 between M4 and M6, 0.48 um apart on the west edge and 0.24 um apart on the
 east edge, bit 0 of each bus at the south end. The north pins are on M5 at a
-0.72 um pitch, east of the lane rows, with ``core_clk`` alone at the centre of
-the edge.
+0.48 um pitch from x 64 um, over the gap between the saved store and the lane
+rows, with ``core_clk`` alone at the centre of the edge.
 
 .. begin generated: pins
 
@@ -913,3 +913,37 @@ estimates:
 
 Every other figure above comes from the kit's standard-cell Liberty at its
 own corner and from parasitics extracted from the routed layout.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the block's views from the final database to
+build/handoff, and ``make signoff`` builds them too. The LEF and the Liberty
+models are copied into handoff/ by ``make handoff-update``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - cdf_emulator.gds
+     - the final stage's stream with the platform's layer map (the fakeram cells are empty)
+   * - cdf_emulator.v, cdf_emulator_lvs.v
+     - logic cells only, for simulation and STA; every cell with VDD and VSS, for LVS
+   * - cdf_emulator_SS.spef, _TT.spef, _FF.spef
+     - OpenRCX with the platform's rules (one rule set, so one extraction)
+   * - cdf_emulator_func.sdc, cdf_emulator_scan_shift.sdc
+     - clocks, port budgets, drivers, loads, derates and exceptions with their reasons
+   * - cdf_emulator.lef
+     - 310.50 x 106.38 um, 572 signal pins on their edges, VDD and VSS on the M7 straps, M1 to M7 blocked
+   * - cdf_emulator_MODE_CORNER.lib
+     - write_timing_model of the routed block, one corner per session, without driving cells
+
+Port budgets in the SDC count from the clock's edge at the block's pin. The
+models carry the block's insertion delay as clock tree path arcs, and no
+derates. They give one clock-to-output arc per pin, so hold at the outputs
+is optimistic and must be timed on the netlist. ``make handoff-check`` reads
+the views back and compares the models with the flat block within 25 ps. On
+the first full pass (commit 7bbca99) the ports agree and the models miss that
+tolerance at 296 port figures, at most 313 ps (the resets' bound, which the
+model turns into a setup arc) and 205 ps (output hold).
