@@ -97,11 +97,16 @@ elapsed "incremental global route"
 insert_fill
 
 # incremental detailed route
+# ECO_END_ITER caps it as ROUTE_END_ITER caps the first route.
 set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
+set route_limit {}
+if {[info exists ::env(ECO_END_ITER)] && $::env(ECO_END_ITER) ne ""} {
+  set route_limit [list -droute_end_iter $::env(ECO_END_ITER)]
+}
 detailed_route \
   -output_drc $out_dir/route_drc.rpt \
   -output_maze $out_dir/maze.log \
-  -verbose 1
+  -verbose 1 {*}$route_limit
 elapsed detailed_route
 check_antennas -report_file $out_dir/antennas.txt
 write_db $out_dir/$design.odb

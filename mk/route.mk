@@ -14,24 +14,34 @@ groute: cts
 	@cat $(FLOW_BUILD)/groute/groute.txt
 	$(MAKE) --no-print-directory route-demand
 
-# Demand across the lane band and the pin channels, from the global route's guides
+# Demand across the lane band and the pin channels, from the global route's
+# guides, measured again whenever the global route has run again.
 route-demand:
-	DEMAND_INPUT=$(FLOW_BUILD)/groute/cdf_emulator.odb DEMAND_REPORT=$(FLOW_BUILD)/groute/demand.txt \
-	  openroad -no_init -exit scripts/route_demand.tcl > $(FLOW_BUILD)/groute/demand.log 2>&1 \
-	  || { tail -5 $(FLOW_BUILD)/groute/demand.log; exit 1; }
+	@if [ -s $(FLOW_BUILD)/groute/demand.txt ] && [ $(FLOW_BUILD)/groute/demand.txt -nt $(FLOW_BUILD)/groute/inputs.sha256 ]; then \
+	  echo "route-demand: $(FLOW_BUILD)/groute/demand.txt kept"; \
+	else \
+	  rm -f $(FLOW_BUILD)/groute/demand.txt; \
+	  DEMAND_INPUT=$(FLOW_BUILD)/groute/cdf_emulator.odb DEMAND_REPORT=$(FLOW_BUILD)/groute/demand.txt \
+	    openroad -no_init -exit scripts/route_demand.tcl > $(FLOW_BUILD)/groute/demand.log 2>&1 \
+	    || { tail -5 $(FLOW_BUILD)/groute/demand.log; rm -f $(FLOW_BUILD)/groute/demand.txt; exit 1; }; \
+	fi
 
 grepair: groute
 	$(call flow_stage,grepair,$(FLOW_BUILD)/groute/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/grepair.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,openroad -no_init -exit flow/grepair.tcl)
 	@cat $(FLOW_BUILD)/grepair/grepair.txt
 
 # Detailed routing takes most of the machine's cores, with nothing else running.
+# ROUTE_END_ITER and ECO_END_ITER, empty by default, cap the detailed router's
+# iterations in the route and ECO stages.
 ROUTE_THREADS ?= 14
+ROUTE_END_ITER ?=
+ECO_END_ITER ?=
 route: grepair
-	$(call flow_stage,route,$(FLOW_BUILD)/grepair/inputs.sha256 $(FLOW_COMMON) flow/route.tcl,THREADS=$(ROUTE_THREADS) $(FLOW_TOOLS),cdf_emulator.odb,env THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/route.tcl)
+	$(call flow_stage,route,$(FLOW_BUILD)/grepair/inputs.sha256 $(FLOW_COMMON) flow/route.tcl,THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) $(FLOW_TOOLS),cdf_emulator.odb,env THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) openroad -no_init -exit flow/route.tcl)
 
 # The ECO round reroutes what its repair touched, on the router's threads.
 eco: route
-	$(call flow_stage,eco,$(FLOW_BUILD)/route/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/eco.tcl,THREADS=$(ROUTE_THREADS) $(FLOW_TOOLS),cdf_emulator.odb,env THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/eco.tcl)
+	$(call flow_stage,eco,$(FLOW_BUILD)/route/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/eco.tcl,THREADS=$(ROUTE_THREADS) ECO_END_ITER=$(ECO_END_ITER) $(FLOW_TOOLS),cdf_emulator.odb,env THREADS=$(ROUTE_THREADS) ECO_END_ITER=$(ECO_END_ITER) openroad -no_init -exit flow/eco.tcl)
 	@cat $(FLOW_BUILD)/eco/eco.txt
 
 final: eco

@@ -119,3 +119,57 @@ until a run reaches routing.
      - 20,338 (router's count)
      - 56,061 without taps, fill and decaps; 8,317 um2
      - 07_first_full_pass_route
+   * - 16, trial: new synthesis and port buffers, old floorplan
+     - global route of the placed design
+     -
+     -
+     -
+     - 5 (10 extra iterations, no tree)
+     -
+     - wire length 652,421 um
+     - 09_route_demand
+   * - 17, trial: 30 um west gap, north pins over it
+     - global route of the placed design
+     - -3.1
+     - -13.8
+     - +32.4
+     - 0 (no tree)
+     -
+     - 47,875, 53.2%
+     - 09_route_demand
+   * - 18, trial: port registers held in front of their pins
+     - detailed route, stopped in iteration 0
+     - -17.4 at global route, repaired
+     - -111.4
+     - -6.1
+     - 0
+     - 24,269 at 60% of iteration 0
+     - 47,803, 52.8% placed
+     - 09_route_demand
+   * - 19, second full pass, placement
+     - placement
+     - -5.6
+     - -52.2
+     - +33.0
+     -
+     -
+     - 47,891, 53.2%
+     - 10_second_pass
+   * - 20, second full pass, clock tree
+     - clock tree
+     - 0.0
+     - 0.0
+     - +3.1
+     -
+     -
+     - 58,451 (2,546 hold buffers)
+     - 10_second_pass
+   * - 21, second full pass, global route and repair
+     - global route, repaired
+     - -21.9
+     - -443.8
+     - +1.7
+     - 0 (5 extra iterations)
+     -
+     - 58,899 with taps
+     - 10_second_pass

@@ -239,6 +239,12 @@ proc layer_of {bterm} {
   return [[[lindex $boxes 0] getTechLayer] getName]
 }
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set column_east [$die xMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $saved_large_master} {
+    set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
+  }
+}
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set errors {}
 foreach bterm [$block getBTerms] {
@@ -265,9 +271,9 @@ foreach bterm [$block getBTerms] {
       lappend errors "$name on $side $layer, wanted $want M4/M6 in lane $lane's half"
     }
   } else {
-    set east_half [expr {$name eq "core_clk" ? abs($x - $centre_x) <= 2 * $dbu : $x > $centre_x}]
-    if {$side ne "north" || $layer ne $north_pin_layer || !$east_half} {
-      lappend errors "$name on $side $layer at x [um $x], wanted north $north_pin_layer over the east half"
+    set planned [expr {$name eq "core_clk" ? abs($x - $centre_x) <= 2 * $dbu : $x > $column_east && $x < $centre_x}]
+    if {$side ne "north" || $layer ne $north_pin_layer || !$planned} {
+      lappend errors "$name on $side $layer at x [um $x], wanted north $north_pin_layer between the saved store and the centre"
     }
   }
 }
