@@ -7,7 +7,8 @@ set out_dir $build_dir/final
 file mkdir $out_dir
 
 read_corner_views
-read_db $build_dir/eco/$design.odb
+set source_stage $::env(FINAL_FROM)
+read_db $build_dir/$source_stage/$design.odb
 set block [ord::get_db_block]
 
 set report [open $out_dir/final.txt w]
@@ -18,7 +19,7 @@ proc note {text} {
 }
 
 # routing result
-set drc [open $build_dir/eco/route_drc.rpt]
+set drc [open $build_dir/$source_stage/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $drc]]
 close $drc
 set unrouted 0

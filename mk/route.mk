@@ -44,6 +44,8 @@ eco: route
 	$(call flow_stage,eco,$(FLOW_BUILD)/route/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/eco.tcl,THREADS=$(ROUTE_THREADS) ECO_END_ITER=$(ECO_END_ITER) $(FLOW_TOOLS),cdf_emulator.odb,env THREADS=$(ROUTE_THREADS) ECO_END_ITER=$(ECO_END_ITER) openroad -no_init -exit flow/eco.tcl)
 	@cat $(FLOW_BUILD)/eco/eco.txt
 
-final: eco
-	$(call flow_stage,final,$(FLOW_BUILD)/eco/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/final.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.gds,env QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/final.tcl)
+# FINAL_FROM=route takes the routed database past the ECO round.
+FINAL_FROM ?= eco
+final: $(FINAL_FROM)
+	$(call flow_stage,final,$(FLOW_BUILD)/$(FINAL_FROM)/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/final.tcl,THREADS=$(THREADS) FINAL_FROM=$(FINAL_FROM) $(FLOW_TOOLS),cdf_emulator.gds,env QT_QPA_PLATFORM=offscreen FINAL_FROM=$(FINAL_FROM) openroad -no_init -exit flow/final.tcl)
 	@cat $(FLOW_BUILD)/final/final.txt

@@ -173,3 +173,21 @@ until a run reaches routing.
      -
      - 58,899 with taps
      - 10_second_pass
+   * - 22, second full pass, detailed route (router's limit), stopped
+     - detailed route, iteration 3 started
+     -
+     -
+     -
+     - 0
+     - 17,512 after iteration 2
+     -
+     - 10_second_pass
+   * - 23, second full pass, detailed route (iterations 0 to 3), final
+     - routed, final (ECO round stopped)
+     - -7.9
+     - -32.8
+     - +1.4
+     - 0
+     - 9,059 (router's count)
+     - 53,536 without taps, fill and decaps; 8,101 um2
+     - 10_second_pass

@@ -124,3 +124,12 @@ load_ff = 4
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
+
+# Hand-off abstracts, committed as make handoff-update copies them
+[[rebuilt]]
+committed = "handoff/cdf_emulator.lef"
+built = "build/handoff/cdf_emulator.lef"
+
+[[rebuilt]]
+committed = "handoff/cdf_emulator_*.lib"
+built = "build/handoff/cdf_emulator_*.lib"
