@@ -12,10 +12,10 @@ grid and for routing across it.
 The measured tables below are written by ``scripts/integration_tables.py``
 (``make integration-tables``) from the final layout, its sign-off run, the
 scan chain report and the power breakdown. Each table names the run that made
-it. At present that is the first full pass (commit 7bbca99, first full
-sign-off record in runs/), which is **not signed off**: its setup, hold,
-slew and routing misses are listed in the sign-off pending list and will
-change the figures. The tables are renewed from the release run. Between the
+it. At present that is the second full pass (flow of commit 8b8c8c2, second
+full pass record in runs/), which is **not signed off**: its detailed route
+was capped and unfinished, and its setup, hold, slew and routing misses are
+listed in the sign-off pending list and will change the figures. The tables are renewed from the release run. Between the
 markers the generator rewrites the text, so edit the generator instead.
 
 Pins and layers
@@ -68,7 +68,7 @@ rows, with ``core_clk`` alone at the centre of the edge.
      - AHB-Lite, fabric clock and reset
      - 88
      - M5
-     - x 182.80 to 245.44
+     - x 64.14 to 105.90
      - ``fabric_clk``, ``fabric_rst_n``, ``ahb_hsel``, ``ahb_haddr[0:11]``, ``ahb_htrans[0:1]``, ``ahb_hwrite``, ``ahb_hsize[0:2]``, ``ahb_hwdata[0:31]``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[0:31]``
    * - north
      - core clock
@@ -80,10 +80,10 @@ rows, with ``core_clk`` alone at the centre of the edge.
      - core reset and scan
      - 19
      - M5
-     - x 246.16 to 259.12
+     - x 106.38 to 115.02
      - ``core_rst_n``, ``scan_mode``, ``scan_enable``, ``scan_in[0:7]``, ``scan_out[0:7]``
 
-Source: first full pass (commit 7bbca99), first full sign-off record in runs/.
+Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
 
 .. end generated: pins
 
@@ -151,164 +151,164 @@ endpoint's worst does not show. The negative hold slack on the west inputs
      - ``sym*_valid``, ``sym*_data`` in
      - func
      - 450
-     - 171
-     - 334
-     - 426
-     - -4.6
-     - 3.6
-     - 4.8
+     - 223
+     - 387
+     - 482
+     - 13.0
+     - 6.9
+     - -0.3
    * - west
      - ``sym*_ready`` out
      - func
      - 450
-     - 264
-     - 396
-     - 473
-     - 227.9
-     - 166.1
-     - 127.1
+     - 358
+     - 476
+     - 542
+     - 159.2
+     - 109.6
+     - 81.6
    * - east
      - ``cost*_ready`` in
      - func
      - 650
-     - 31
-     - 193
-     - 281
-     - 55.3
-     - 40.4
-     - 24.8
+     - 15
+     - 181
+     - 274
+     - 91.7
+     - 72.3
+     - 51.5
    * - east
      - ``cost*_valid``, ``cost*_data`` out
      - func
      - 650
-     - 315
-     - 389
-     - 428
-     - 90.0
-     - 59.5
-     - 41.8
+     - 92
+     - 217
+     - 288
+     - 96.1
+     - 65.8
+     - 47.4
    * - north
      - ``ahb_*`` in
      - func
      - 1100
-     - 245
-     - 524
-     - 680
-     - 60.1
-     - 39.9
-     - 24.6
+     - 265
+     - 549
+     - 709
+     - 24.4
+     - 19.7
+     - 14.4
    * - north
      - ``ahb_*`` out
      - func
      - 1100
-     - 1121
-     - 1188
-     - 1224
-     - 86.5
-     - 56.3
-     - 39.3
+     - 1083
+     - 1154
+     - 1197
+     - 98.2
+     - 65.7
+     - 46.1
    * - north
      - ``scan_in*`` in
      - func
      - 30% of the period
-     - 616
-     - 668
-     - 691
-     - 9.1
-     - 1.0
-     - -1.7
+     - 561
+     - 621
+     - 659
+     - 23.4
+     - 14.3
+     - 9.8
    * - north
      - ``scan_out*`` out
      - func
      - 30% of the period
-     - 630
-     - 680
-     - 707
-     - 66.1
-     - 44.7
-     - 31.7
+     - 507
+     - 577
+     - 616
+     - 114.6
+     - 78.8
+     - 57.5
    * - west
      - ``sym*_valid``, ``sym*_data`` in
      - scan_shift
      - 450
-     - 8921
-     - 9084
-     - 9176
-     - -4.6
-     - 3.6
-     - 4.8
+     - 8973
+     - 9137
+     - 9232
+     - 13.0
+     - 6.9
+     - -0.3
    * - west
      - ``sym*_ready`` out
      - scan_shift
      - 450
-     - 9081
-     - 9197
-     - 9267
-     - 227.9
-     - 166.1
-     - 127.1
+     - 9193
+     - 9297
+     - 9356
+     - 159.2
+     - 109.6
+     - 81.6
    * - east
      - ``cost*_ready`` in
      - scan_shift
      - 650
-     - 8781
-     - 8943
-     - 9031
-     - 55.3
-     - 40.4
-     - 24.8
+     - 8765
+     - 8931
+     - 9024
+     - 91.7
+     - 72.3
+     - 51.5
    * - east
      - ``cost*_valid``, ``cost*_data`` out
      - scan_shift
      - 650
-     - 9081
-     - 9156
-     - 9198
-     - 90.0
-     - 59.5
-     - 41.8
+     - 8927
+     - 9037
+     - 9101
+     - 96.1
+     - 65.8
+     - 47.4
    * - north
      - ``ahb_*`` in
      - scan_shift
      - 1100
-     - 7745
-     - 8024
-     - 8180
-     - 60.1
-     - 39.9
-     - 24.6
+     - 7765
+     - 8049
+     - 8209
+     - 24.4
+     - 19.7
+     - 14.4
    * - north
      - ``ahb_*`` out
      - scan_shift
      - 1100
-     - 8651
-     - 8705
-     - 8736
-     - 86.5
-     - 56.3
-     - 39.3
+     - 8624
+     - 8683
+     - 8719
+     - 98.2
+     - 65.7
+     - 46.1
    * - north
      - ``scan_in*`` in
      - scan_shift
      - 30% of the period
-     - 6741
-     - 6786
-     - 6809
-     - 9.1
-     - 1.0
-     - -1.7
+     - 6686
+     - 6746
+     - 6784
+     - 23.4
+     - 14.3
+     - 9.8
    * - north
      - ``scan_out*`` out
      - scan_shift
      - 30% of the period
-     - 6755
-     - 6805
-     - 6832
-     - 66.1
-     - 44.7
-     - 31.7
+     - 6632
+     - 6702
+     - 6741
+     - 114.6
+     - 78.8
+     - 57.5
 
-Source: first full pass (commit 7bbca99), first full sign-off record in runs/.
+Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
 
 .. end generated: port_slack
 
@@ -339,41 +339,41 @@ the neighbours must take that difference out of their side of the budget.
    * - ``core_clk``
      - SS
      - 510
-     - 380
-     - 39
+     - 390
+     - 43
      - 62.5
    * - ``core_clk``
      - TT
      - 510
-     - 278
-     - 33
+     - 286
+     - 35
      - 62.5
    * - ``core_clk``
      - FF
      - 510
-     - 221
-     - 28
+     - 228
+     - 29
      - 62.5
    * - ``fabric_clk``
      - SS
-     - 314
-     - 295
-     - 27
+     - 315
+     - 271
+     - 12
      - 125.0
    * - ``fabric_clk``
      - TT
-     - 314
-     - 214
-     - 29
+     - 315
+     - 196
+     - 10
      - 125.0
    * - ``fabric_clk``
      - FF
-     - 314
-     - 169
-     - 29
+     - 315
+     - 154
+     - 9
      - 125.0
 
-Source: first full pass (commit 7bbca99), first full sign-off record in runs/.
+Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
 
 .. end generated: insertion
 
@@ -500,7 +500,7 @@ functional mode.
      - ``scan_in[7]``
      - ``scan_out[7]``
 
-Source: first full pass (commit 7bbca99), first full sign-off record in runs/.
+Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
 
 .. end generated: chains
 
@@ -516,18 +516,18 @@ Source: first full pass (commit 7bbca99), first full sign-off record in runs/.
      - worst hold slack
    * - SS
      - 10723
-     - 6741
-     - 9.1
+     - 6686
+     - 23.4
    * - TT
      - 10723
-     - 6786
-     - 1.0
+     - 6746
+     - 12.8
    * - FF
      - 10723
-     - 6809
-     - -3.4
+     - 6784
+     - 3.1
 
-Source: first full pass (commit 7bbca99), first full sign-off record in runs/.
+Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
 
 .. end generated: shift
 
@@ -581,7 +581,7 @@ points, and the block's drop must then be checked again.
      - 306.56
      - 2.15 to 104.23
 
-Source: first full pass (commit 7bbca99), first full sign-off record in runs/.
+Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
 
 .. end generated: straps
 
@@ -604,17 +604,17 @@ macro twice (see Power), so it is on the safe side.
      - limit (%)
      - worst point (um)
    * - VDD
-     - 1.74
-     - 12.2
+     - 1.69
+     - 11.8
      - 3
-     - ``macro_clock_buffer_0`` at (108.486, 102.33)
+     - ``u_lane0.u_store.g_small[2].u_bank.u_macro`` at (174.07, 87.552)
    * - VSS
-     - 2.11
-     - 14.8
+     - 2.15
+     - 15.1
      - 3
-     - ``macro_clock_buffer_9`` at (110.538, 4.32)
+     - ``macro_clock_buffer_11`` at (156.438, 4.32)
 
-Source: first full pass (commit 7bbca99), first full sign-off record in runs/.
+Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
 
 .. end generated: ir
 
@@ -641,9 +641,9 @@ shift mode was not measured.
    * - func
      - ``+test=workload``
      - TT
-     - 132.81
-     - 132.81
-     - 51.36
+     - 132.13
+     - 132.13
+     - 50.79
    * - scan_shift
      - not run
      - 
@@ -651,7 +651,7 @@ shift mode was not measured.
      - not measured
      - not measured
 
-Source: first full pass (commit 7bbca99), first full sign-off record in runs/.
+Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
 
 .. end generated: power_modes
 
@@ -669,11 +669,11 @@ Source: first full pass (commit 7bbca99), first full sign-off record in runs/.
      - total
      - share (%)
    * - clock network, buffers and inverters
-     - 2605
-     - 1.93
-     - 1.78
+     - 2647
+     - 1.97
+     - 1.74
      - 0.01
-     - 3.72
+     - 3.73
      - 2.8
    * - clock network, clock gates
      - 71
@@ -685,54 +685,54 @@ Source: first full pass (commit 7bbca99), first full sign-off record in runs/.
    * - registers
      - 10727
      - 3.08
-     - 0.31
+     - 0.30
      - 0.03
-     - 3.42
+     - 3.41
      - 2.6
    * - combinational logic
-     - 27205
-     - 0.68
-     - 1.04
+     - 27070
+     - 0.65
+     - 1.03
      - 0.02
-     - 1.74
+     - 1.70
      - 1.3
    * - combinational, repair buffers and inverters
-     - 10047
-     - 0.38
-     - 1.78
+     - 10055
+     - 0.32
+     - 1.46
      - 0.01
-     - 2.17
-     - 1.6
+     - 1.79
+     - 1.4
    * - combinational, hold buffers
-     - 5406
-     - 0.11
-     - 0.15
+     - 2966
+     - 0.08
+     - 0.05
      - 0.00
-     - 0.27
-     - 0.2
+     - 0.13
+     - 0.1
    * - macros, Liberty
      - 20
      - 77.53
-     - 1.35
+     - 1.24
      - 2.58
-     - 81.45
-     - 61.3
+     - 81.34
+     - 61.6
    * - macros, the specification's access power
      - 20
      - 0.00
      - 0.00
      - 0.00
      - 40.00
-     - 30.1
+     - 30.3
    * - total
-     - 56081
-     - 83.74
-     - 6.42
+     - 53556
+     - 83.66
+     - 5.82
      - 2.65
-     - 132.81
+     - 132.13
      - 100.0
 
-Source: first full pass (commit 7bbca99), first full sign-off record in runs/.
+Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
 
 .. end generated: power_groups
 
@@ -752,26 +752,26 @@ Source: first full pass (commit 7bbca99), first full sign-off record in runs/.
    * - ``fakeregfile_128x64``
      - 16
      - 4.31
-     - 0.06
+     - 0.05
      - 0.13
-     - 4.50
+     - 4.49
      - 2.0
    * - ``fakeram_256x64``
      - 2
      - 2.15
-     - 0.10
+     - 0.12
      - 0.13
-     - 2.38
+     - 2.40
      - 2.0
    * - ``fakeram7_64x256``
      - 2
      - 2.15
-     - 0.08
+     - 0.06
      - 0.13
-     - 2.36
+     - 2.35
      - 2.0
 
-Source: first full pass (commit 7bbca99), first full sign-off record in runs/.
+Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
 
 .. end generated: power_macros
 
@@ -788,31 +788,31 @@ Source: first full pass (commit 7bbca99), first full sign-off record in runs/.
      - total
      - share of power (%)
    * - RVT
-     - 35629
-     - 63.6
+     - 33626
+     - 62.8
      - 0.00
-     - 2.31
+     - 2.24
      - 1.7
    * - LVT
-     - 17818
-     - 31.8
+     - 17841
+     - 33.3
      - 0.04
-     - 8.59
-     - 6.5
+     - 8.20
+     - 6.2
    * - SLVT
-     - 2614
-     - 4.7
-     - 0.03
-     - 0.46
+     - 2069
+     - 3.9
+     - 0.02
+     - 0.35
      - 0.3
    * - macros
      - 20
      - 
      - 2.58
-     - 81.45
-     - 61.3
+     - 81.34
+     - 61.6
 
-Source: first full pass (commit 7bbca99), first full sign-off record in runs/.
+Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
 
 .. end generated: power_flavors
 
@@ -847,7 +847,7 @@ read in roughly 5% to 30% of the cycles.
 The logic takes about a tenth, split fairly evenly between the clock
 network, the registers and the combinational logic. Only about 220 of the
 10,727 registers sit on ungated clock branches (first full pass, from
-sign-off's activity), so the registers' clock power is small. The 5,406 hold
+sign-off's activity), so the registers' clock power is small. The hold
 buffers and the standard cells' leakage each stay below 0.3 mW, and the LVT
 share of the power comes mostly from the clock buffers and flops, which the
 flow takes from LVT. The workload's activity is averaged over its whole run, and
@@ -858,7 +858,7 @@ puts the logic at 15 to 20 mW. That range is an estimate, not a run.
 
 For the chip's power budget we take the specification's 2 mW for each macro
 in place of the kit's view, which gives about 51 mW on this workload (40 mW
-of macros and 11.4 mW of logic) and 55 to 60 mW in sustained traffic
+of macros and 10.8 mW of logic in the second full pass) and 55 to 60 mW in sustained traffic
 (estimate). The sign-off figure stays the basis of the static IR-drop check,
 where counting the macros twice errs on the safe side.
 
@@ -891,10 +891,10 @@ not route on M1 to M7 over the block, while M8 and M9 are free.
      - 16
      - 1.5/1.5/1.5/1.5 um (west/south/east/north)
    * - soft placement blockage
-     - 19
+     - 17
      - channels between macros
 
-Source: first full pass (commit 7bbca99), first full sign-off record in runs/.
+Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
 
 .. end generated: keepouts
 
@@ -944,6 +944,6 @@ models carry the block's insertion delay as clock tree path arcs, and no
 derates. They give one clock-to-output arc per pin, so hold at the outputs
 is optimistic and must be timed on the netlist. ``make handoff-check`` reads
 the views back and compares the models with the flat block within 25 ps. On
-the first full pass (commit 7bbca99) the ports agree and the models miss that
-tolerance at 296 port figures, at most 313 ps (the resets' bound, which the
-model turns into a setup arc) and 205 ps (output hold).
+the second full pass the ports agree and the models miss that tolerance at
+154, 28 and 22 port figures (func at SS, TT and FF) and 147, 21 and 16
+(scan_shift), for the reasons above.

@@ -26,24 +26,19 @@ under Verilator without delays, so the figures are whole cycles.
      - bound
    * - 0
      - 2000
-     - not reported
+     - 9 / 9
      - 9
      - 9
      - 10
    * - 1
      - 2000
-     - not reported
+     - 9 / 9
      - 9
      - 9
      - 10
 
 The slower lane took 1.0000 symbols per cycle over its steady window on the
 netlist (1.0000 on the RTL).
-
-The testbench prints the largest latency of each lane and the number of
-messages it measured, not the smallest, so no minimum is given here. A
-``FIGURE latency_lane0_min_cycles`` and ``latency_lane1_min_cycles`` line
-from the testbench would be taken into the table by the generator.
 
 Only the workload run is repeated on the netlist, from one seed. The
 testbench's other runs (back-pressure, frames and tile reloads, host access,
@@ -61,12 +56,12 @@ Source of the figures
    * - generator
      - ``scripts/latency_doc.py``, on the logs of ``make latency``
    * - command
-     - ``make latency-doc GATE_NETLIST=/var/cache/krabi/first_pass/final/cdf_emulator.v GATE_BUILD=build/power-latency/gate LATENCY_RUN='first full pass (commit 7bbca99), netlist of its final stage'``
+     - ``make latency-doc GATE_NETLIST=build/flow/final/cdf_emulator.v GATE_BUILD=build/gate LATENCY_RUN='second full pass (flow of commit 8b8c8c2), second full pass record in runs/'``
    * - checkout (RTL, testbench, cases)
-     - ``54bf823170e50fc0566ccbc7086266937e3c0e40``
+     - ``08c5453bbc3039748729f652f9001c44ac465141``
    * - netlist
-     - first full pass (commit 7bbca99), netlist of its final stage, ``/var/cache/krabi/first_pass/final/cdf_emulator.v``
+     - second full pass (flow of commit 8b8c8c2), second full pass record in runs/, ``build/flow/final/cdf_emulator.v``
    * - netlist sha256
-     - ``88bb29b75442f5b9444579706163d378166fdf85141d4f9eff5afdd6fd2cc424``
+     - ``db61ce3835c0a8db1be87ec9a464ff8af52296b7673137b79397ea76bde7725c``
    * - logs
-     - ``build/power-latency/gate/latency/rtl/workload.log``, ``build/power-latency/gate/latency/netlist/workload.log``
+     - ``build/gate/latency/rtl/workload.log``, ``build/gate/latency/netlist/workload.log``
