@@ -1,10 +1,12 @@
 Second full pass: 30 um west gap to a routed GDS
 ================================================
 
-The second full pass runs the flow of commit b4f7a47 (and the credit report
-of the next commit) from synthesis to GDS in one ``make final`` at eight
-threads, fourteen for detailed routing and the ECO stage. Its floorplan and
-the trials that led to it are in the route demand record.
+The second full pass ran the flow of commit 8b8c8c2 from synthesis to the
+routed database at eight threads, fourteen for detailed routing
+(``make final THREADS=8 ROUTE_THREADS=14 ROUTE_END_ITER=3``), and its final
+stage with ``FINAL_FROM=route`` as committed in 08c5453, the stage scripts
+being otherwise unchanged. Its floorplan and the trials that led to it are
+in the route demand record.
 
 Placement and port registers
 ----------------------------
