@@ -214,7 +214,11 @@ The layers follow from what each bus crosses:
 * The west port crosses the saved store column, which blocks M1 to M4, for
   60 um of its 64 to 76 um. Its pins alternate M4 and M6, and M6 is the
   horizontal layer left over the macros, so at least half of it must be on
-  M6.
+  M6. Each port's input buffer stands in the store's gap between its small
+  and large macros, in the row of its own pin, so that the wire crosses the
+  store straight. Left to the legalizer, the buffers went to whichever gap of
+  the store lay nearest, and in the second full pass the wire then ran along
+  the die edge and through the store's channel (44% and 47% on M6).
 * The buses in the east region (the cost stages, the stations and the
   queue) are short and cross no macro. They stay on M2 to M5, which leaves
   M6 to the grid's straps and to the long runs.

@@ -208,6 +208,90 @@ foreach lane {0 1} {
     [flops_matching [list cost${lane}_data* u_lane${lane}.u_queue.head_valid*]]
 }
 
+# host path in the west gap
+# The host's 256-bit table word passes three registers: the slave's staging
+# bank (fabric_clk), the bridge's holding bank and the copy datapath's host
+# word (core_clk). Its ends are the slave (read-back of the staging bank) and
+# the copy datapath's data register, both in the west gap. Left to itself the
+# placer set all 768 flops between the lane rows at x 111 to 160 um, where the
+# second pass's detailed route left most of its violations, while the west
+# gap above and below the band held almost no cells. Each bit's three flops
+# stand side by side in one row of the gap, east of the intake boxes, the low
+# half of the word below the band and the high half above it, and are held
+# through global placement like the port registers.
+proc place_bit_rows {name box bits} {
+  global held
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_origin [[$block getCoreArea] yMin]
+  set x_origin [[$block getCoreArea] xMin]
+  lassign $box x_low y_low x_high y_high
+  set first [expr {int(ceil(double($y_low - $row_origin) / $row_height))}]
+  set last [expr {int(floor(double($y_high - $row_origin) / $row_height)) - 1}]
+  set rows [expr {$last - $first + 1}]
+  set count [llength $bits]
+  if {$count > 2 * $rows} {
+    error "region $name: $count bits for $rows rows"
+  }
+  # Bits in turn start at a third and at two thirds of the box, so that their
+  # gates spread over its width instead of one strip; where there are more
+  # bits than rows, two neighbours share a row in different thirds.
+  set index 0
+  foreach bit $bits {
+    set row [expr {$first + $index * $rows / $count}]
+    set x [expr {$x_low + ($index % 3) * ($x_high - $x_low) / 3}]
+    set x [expr {$x_origin + (($x - $x_origin) / $site_width) * $site_width}]
+    foreach inst $bit {
+      set width [[$inst getMaster] getWidth]
+      if {$x + $width > $x_high} {
+        error "region $name: no room for [$inst getName] in $box"
+      }
+      $inst setLocation $x [expr {$row_origin + $row * $row_height}]
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+      set x [expr {$x + $width}]
+    }
+    incr index
+  }
+  puts "region $name: $count bits held in $box"
+}
+
+set host_flops {}
+foreach inst [flops_matching {f_staging* c_staging* u_copy.host_data*}] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^(f_staging|c_staging|u_copy\.host_data)\[(\d+)\]} $name -> bank index]} {
+    dict lappend host_flops $index $inst
+  }
+}
+set north_low [$core yMax]
+set south_high [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] > $centre} {
+    set north_low [expr {min($north_low, [$box yMin])}]
+  } else {
+    set south_high [expr {max($south_high, [$box yMax])}]
+  }
+}
+set host_low {}
+set host_high {}
+for {set index 0} {$index < 256} {incr index} {
+  if {![dict exists $host_flops $index] || [llength [dict get $host_flops $index]] != 3} {
+    error "host path bit $index: not three flops"
+  }
+  if {$index < 128} {
+    lappend host_low [dict get $host_flops $index]
+  } else {
+    lappend host_high [dict get $host_flops $index]
+  }
+}
+set host_west [expr {$west_high + $halo}]
+set host_east [expr {$row_west - $halo}]
+place_bit_rows host_low [list $host_west [expr {[$core yMin] + $halo}] $host_east [expr {$south_high - $halo}]] $host_low
+place_bit_rows host_high [list $host_west [expr {$north_low + $halo}] $host_east [expr {[$core yMax] - $halo}]] $host_high
+
 # placement
 set start [clock seconds]
 proc elapsed {step} {
@@ -227,6 +311,51 @@ foreach inst $held {
 # one known load and the wire inside is driven by a cell of the block.
 buffer_ports -inputs -outputs
 elapsed buffer_ports
+
+# west port buffers
+# The saved store covers the west edge, so the legalizer put each west port's
+# buffer in whichever gap of the store lay nearest its pin, and the port wire
+# then ran along the edge and through the store's channel. Each buffer stands
+# instead in the store's gap between its small and large macros, in its own
+# pin's row, so that the wire crosses the store straight on M6.
+set gap_west [$core xMin]
+set gap_east [$core xMax]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $saved_small_master} {
+    set gap_west [expr {max($gap_west, [[$inst getBBox] xMax] + $halo)}]
+  } elseif {$master eq $saved_large_master} {
+    set gap_east [expr {min($gap_east, [[$inst getBBox] xMin] - $halo)}]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_origin [$core yMin]
+set cursor {}
+set moved 0
+foreach bterm [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  if {![string match sym* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    lappend buffers [$iterm getInst]
+  }
+  if {[llength $buffers] != 1} {
+    error "west port [$bterm getName]: [llength $buffers] cells on its net, one buffer expected"
+  }
+  set buffer [lindex $buffers 0]
+  set pin_box [$bterm getBBox]
+  set row [expr {int((([$pin_box yMin] + [$pin_box yMax]) / 2 - $row_origin) / $row_height)}]
+  set x [expr {[dict exists $cursor $row] ? [dict get $cursor $row] : $gap_west}]
+  set width [[$buffer getMaster] getWidth]
+  if {$x + $width > $gap_east} {
+    error "west port [$bterm getName]: no room in row $row of the store's gap"
+  }
+  $buffer setLocation $x [expr {$row_origin + $row * $row_height}]
+  dict set cursor $row [expr {$x + $width}]
+  incr moved
+}
+puts "west port buffers: $moved set in the saved store's gap, x [expr {$gap_west / 1000.0}] to [expr {$gap_east / 1000.0}] um"
 
 estimate_parasitics -placement
 repair_design
