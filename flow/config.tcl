@@ -107,15 +107,19 @@ set grid_top_layer M7
 
 # global route
 # M8 and M9 belong to the chip grid. Clock nets stay on M4 and above, where
-# the resistance is lower. The west-to-east buses load the horizontal layers:
-# with 0.25 on every layer, M2, M4 and M6 overflowed while the vertical layers
-# stayed under a third full. M4 and M6 give up less of their tracks; M2 keeps
-# the platform's figure for pin access.
+# the resistance is lower. The west-to-east buses load the horizontal layers
+# in the band between the lane rows. At 0.25 on M2 and 0.10 on M4 the router
+# filled the band's M2 to 65% and its M4 to 84% of their tracks, and the
+# detailed router left most of its violations there on M2, the cells' pin
+# access layer, and M4, while M6 over the lane rows, above the macros'
+# blockages, stayed half used. M2 and M4 now keep more of their tracks back,
+# and the longest buses climb to M6 over the rows.
 proc global_route_layers {} {
   global routing_top_layer
   set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
   set_global_routing_layer_adjustment M2-$routing_top_layer 0.25
-  set_global_routing_layer_adjustment M4 0.10
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M4 0.20
   set_global_routing_layer_adjustment M6 0.10
 }
 

@@ -30,10 +30,13 @@ proc elapsed {step} {
 
 # repair
 # Routed detours left weak drivers on long wires: at global route a read-data
-# inverter of the sixteen-symbol macros drove 36 fF with a 569 ps edge.
+# inverter of the sixteen-symbol macros drove 36 fF with a 569 ps edge. The
+# detailed route then lengthens some nets again (151 pins over the slew
+# limit in the second pass, none at global route), so the repair keeps a
+# margin below the limits.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 elapsed repair_design
 repair_timing -setup
 elapsed "setup repair"
