@@ -2,10 +2,12 @@
 # make handoff [HANDOFF_SOURCE=folder with cdf_emulator.odb, .v and .gds]
 
 HANDOFF_SOURCE ?= build/flow/final
-HANDOFF_BUILD := $(BUILD)/handoff
-HANDOFF_CHECK := $(BUILD)/handoff-check
+HANDOFF_BUILD ?= $(BUILD)/handoff
+HANDOFF_CHECK ?= $(BUILD)/handoff-check
 HANDOFF_COMMITTED := handoff
 HANDOFF_THREADS := 3
+# Each model is its own session; four run side by side.
+HANDOFF_JOBS := 4
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func scan_shift
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
@@ -46,19 +48,18 @@ handoff: $(HANDOFF_DEPENDS)
 	cp $(HANDOFF_SOURCE)/cdf_emulator.gds $(HANDOFF_SOURCE)/cdf_emulator.v $(HANDOFF_BUILD)/
 	$(call handoff_run,views,$(HANDOFF_BUILD)/views.log,\
 	  HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_BUILD=$(HANDOFF_BUILD) openroad -no_init -exit flow/handoff.tcl)
-	@for model in $(HANDOFF_MODELS); do \
-	  echo "model $$model: running, log in $(HANDOFF_BUILD)/model_$$model.log"; \
+	@echo $(HANDOFF_MODELS) | tr ' ' '\n' | xargs -P $(HANDOFF_JOBS) -I{} sh -c '\
+	  model={}; echo "model $$model: running, log in $(HANDOFF_BUILD)/model_$$model.log"; \
 	  HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_MODE=$${model%_*} HANDOFF_CORNER=$${model##*_} \
 	    openroad -no_init -exit flow/handoff_model.tcl > $(HANDOFF_BUILD)/model_$$model.log 2>&1 \
-	    || { tail -20 $(HANDOFF_BUILD)/model_$$model.log; echo "model $$model: FAILED"; exit 1; }; \
-	done
+	    || { tail -20 $(HANDOFF_BUILD)/model_$$model.log; echo "model $$model: FAILED"; exit 255; }'
 	@ls -l $(HANDOFF_BUILD) | grep -E '\.(gds|v|spef|sdc|lef|lib)$$'
 
 # The LEF and Liberty abstracts are committed; sign-off's rebuilt check holds them to a fresh build.
 handoff-update:
 	@test -s $(HANDOFF_BUILD)/cdf_emulator.lef || { echo "no hand-off views in $(HANDOFF_BUILD): make handoff first"; exit 1; }
 	mkdir -p $(HANDOFF_COMMITTED)
-	cp $(HANDOFF_BUILD)/cdf_emulator.lef $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_BUILD)/cdf_emulator_$(model).lib) $(HANDOFF_COMMITTED)/
+	cp $(HANDOFF_BUILD)/cdf_emulator.lef $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_BUILD)/cdf_emulator_$(model).lib $(HANDOFF_BUILD)/cdf_emulator_$(model)_early.lib) $(HANDOFF_COMMITTED)/
 
 # The flat block's own figures at each corner and mode, with the hand-off SPEF and SDC
 $(HANDOFF_CHECK)/flat/%.txt: $(HANDOFF_BUILD)/cdf_emulator.lef

@@ -37,10 +37,15 @@ proc write_port_slacks {file} {
   set slacks [open $file w]
   foreach port [lsort [lmap object [concat [all_inputs] [all_outputs]] { get_full_name $object }]] {
     if {$port in $clock_ports} continue
+    # The timer gives an input that drives no pin (one the design leaves unread)
+    # the slack of its own input delay, as if the port were its endpoint.
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set unread [expr {[get_property [get_ports $port] direction] eq "input" &&
+      ($net eq "NULL" || [llength [$net getITerms]] == 0)}]
     set row [list $port]
     foreach side {max min} {
       set slack [get_property [get_ports $port] slack_$side]
-      if {$slack eq "INF" || abs($slack) > 1e6} {
+      if {$unread || $slack eq "INF" || abs($slack) > 1e6} {
         lappend row none
       } else {
         lappend row [format %.2f $slack]
@@ -292,36 +297,38 @@ switch $step {
     read_lef [lindex [cell_lefs] 0]
     read_lef $views/$design.lef
     suppress_message STA 1212
-    # the driving cell's library
+    # the driving cell's library, then the late model for setup and the early one for hold
     read_liberty [lsearch -inline [corner_libs $corner] *INVBUF_RVT*]
-    set model_file $views/${design}_${mode}_$corner.lib
-    read_liberty $model_file
+    set library ${design}_${mode}_$corner
+    read_liberty -max $views/$library.lib
+    read_liberty -min $views/${library}_early.lib
     read_verilog $out_dir/wrapper.v
     link_design handoff_wrapper
 
     # Liberty pins against the LEF's
-    set model_cell [get_lib_cells ${design}_${mode}_$corner/$design]
     set lef_master [[ord::get_db] findMaster $design]
     set lef_pins {}
     foreach mterm [$lef_master getMTerms] {
       if {[$mterm getSigType] in {POWER GROUND}} continue
       dict set lef_pins [$mterm getName] [string tolower [$mterm getIoType]]
     }
-    set model_pins 0
-    foreach pin [get_lib_pins -of_objects $model_cell] {
-      set name [get_name $pin]
-      if {[$pin is_bus] || [$pin is_bundle]} continue
-      incr model_pins
-      if {![dict exists $lef_pins $name]} {
-        fail "model pin $name is not a LEF pin"
-      } elseif {[dict get $lef_pins $name] ne [get_property $pin direction]} {
-        fail "model pin $name is [get_property $pin direction], [dict get $lef_pins $name] in the LEF"
+    foreach model_library [list $library ${library}_early] {
+      set model_pins 0
+      foreach pin [get_lib_pins -of_objects [get_lib_cells $model_library/$design]] {
+        set name [get_name $pin]
+        if {[$pin is_bus] || [$pin is_bundle]} continue
+        incr model_pins
+        if {![dict exists $lef_pins $name]} {
+          fail "pin $name of $model_library is not a LEF pin"
+        } elseif {[dict get $lef_pins $name] ne [get_property $pin direction]} {
+          fail "pin $name of $model_library is [get_property $pin direction], [dict get $lef_pins $name] in the LEF"
+        }
       }
+      if {$model_pins != [dict size $lef_pins]} {
+        fail "$model_library has $model_pins pins and the LEF [dict size $lef_pins] signal pins"
+      }
+      puts "model pins: $model_pins in $model_library, LEF signal pins: [dict size $lef_pins]"
     }
-    if {$model_pins != [dict size $lef_pins]} {
-      fail "the model has $model_pins pins and the LEF [dict size $lef_pins] signal pins"
-    }
-    puts "model pins: $model_pins, LEF signal pins: [dict size $lef_pins]"
 
     read_checked $views/${design}_$mode.sdc
     write_port_slacks $out_dir/wrapper_${mode}_$corner.txt
