@@ -1,4 +1,4 @@
-# ECO round on the routed cdf_emulator: repair on extracted parasitics, then an incremental route
+# ECO round on the routed cdf_emulator: threshold-voltage swaps on extracted parasitics
 source flow/config.tcl
 source flow/timing.tcl
 set_thread_count $::env(THREADS)
@@ -43,21 +43,6 @@ file rename -force $out_dir/setup_paths.txt $out_dir/setup_paths_before.txt
 file rename -force $out_dir/hold_paths.txt $out_dir/hold_paths_before.txt
 elapsed extraction
 
-# Each net's pins and where they stand, to find the nets that repair touched.
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
-
 # threshold voltage swaps
 # The kit's three flavors of a cell share its footprint and pins, so a swap
 # keeps every wire. The resizer's own vt_swap sequence crashed here (signal
@@ -98,7 +83,11 @@ proc path_instances {paths} {
 }
 
 proc setup_wns {} {
-  return [get_property [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1] 0] slack]
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
 }
 
 proc swap_setup_paths {margin} {
@@ -147,100 +136,56 @@ note "cells one flavor faster on setup paths: [swap_setup_paths 5.0]"
 note "cells one flavor slower on hold paths: [swap_hold_paths 2.0 5.0]"
 elapsed "threshold voltage swaps"
 
-# Hold, slew, capacitance and fanout misses need new or larger cells, and
-# only then does the database go through placement and routing again.
-proc design_misses {file} {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+# Drivers of nets over the slew limit go one flavor faster, which sharpens
+# their edge without touching a wire.
+proc slew_pins {file} {
+  report_check_types -max_slew -violators > $file
   set report [open $file]
-  set misses [regexp -all -line {VIOLATED} [read $report]]
+  set pins [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} [read $report]]
   close $report
-  return $misses
+  return [lmap {line pin} $pins { set pin }]
 }
+
+proc swap_slew_drivers {file} {
+  set swapped 0
+  for {set round 0} {$round < 2} {incr round} {
+    set drivers {}
+    foreach pin [slew_pins $file] {
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction == output"] {
+        set inst [pin_instance [get_full_name $driver]]
+        if {$inst ne "NULL"} {
+          dict set drivers [$inst getName] $inst
+        }
+      }
+    }
+    set changed 0
+    foreach inst [dict values $drivers] {
+      set master [flavor_master [[$inst getMaster] getName] 1]
+      if {$master eq "NULL"} continue
+      $inst swapMaster $master
+      incr changed
+    }
+    if {$changed == 0} break
+    incr swapped $changed
+  }
+  return $swapped
+}
+note "drivers one flavor faster on nets over the slew limit: [swap_slew_drivers $out_dir/slew_swapped.txt]"
+
+# What a swap cannot mend stays for the record. A repair that adds cells
+# needs the router again, and the router takes the whole database again
+# whatever the change: after five buffers and 16 rerouted nets it reported
+# 1,012,365 violations at 30% of its first iteration, as it did in each of
+# three trials, so no such repair is made here.
 set hold_fast [worst_slack core_clk min fast]
 set hold_slow [worst_slack core_clk min slow]
-set misses [design_misses $out_dir/electrical_swapped.txt]
-note [format "after the swap: hold SS WNS %.1f ps, hold FF WNS %.1f ps, slew, capacitance and fanout violations %d" \
-  $hold_slow $hold_fast $misses]
-
-if {$misses > 0 || min($hold_fast, $hold_slow) < 0.0} {
-  # repair
-  # Fill comes out so that repair can place and resize cells; it goes back
-  # before the router runs. The resizer needs an estimate of its own, or it
-  # falls back to wire loads for every net (EST-0027): the placement
-  # estimate is set first and the extracted parasitics read over it, so that
-  # only the nets that repair changes are estimated.
-  remove_fillers
-  set pins_before [net_pins]
-  set masters_before {}
-  foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-  }
-  global_route_layers
-  global_route -start_incremental
-  estimate_parasitics -placement
-  read_spef -corner slow $out_dir/before.spef
-  read_spef -corner fast $out_dir/before.spef
-  repair_design
-  elapsed repair_design
-  repair_timing -setup -setup_margin 5
-  elapsed "setup repair"
-  repair_timing -hold -hold_margin 5
-  elapsed "hold repair"
-
-  # Only new and resized cells may move: every other cell stands under wires
-  # that are kept.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-  check_supplies
-
-  # Nets whose pins changed or moved lose their wires and are routed again.
-  set pins_after [net_pins]
-  set rerouted 0
-  dict for {name terms} $pins_after {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-  note "nets with changed pins, routed again: $rerouted"
-  global_route -end_incremental
-  elapsed "incremental global route"
-
-  insert_fill
-
-  # incremental detailed route
-  # The router takes the whole database again, not only the changed nets, and
-  # costs about as much as the route stage. ECO_END_ITER caps it as
-  # ROUTE_END_ITER caps the first route.
-  set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
-  set route_limit {}
-  if {[info exists ::env(ECO_END_ITER)] && $::env(ECO_END_ITER) ne ""} {
-    set route_limit [list -droute_end_iter $::env(ECO_END_ITER)]
-  }
-  detailed_route \
-    -output_drc $out_dir/route_drc.rpt \
-    -output_maze $out_dir/maze.log \
-    -verbose 1 {*}$route_limit
-  elapsed detailed_route
-  check_antennas -report_file $out_dir/antennas.txt
-} else {
-  note "no cell added or moved: the routing stands as the route stage left it"
-  file copy -force $build_dir/route/route_drc.rpt $out_dir/route_drc.rpt
-}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_swapped.txt
+set report_file [open $out_dir/electrical_swapped.txt]
+set misses [regexp -all -line {VIOLATED} [read $report_file]]
+close $report_file
+note [format "after the swaps: setup SS WNS %.1f ps, hold SS WNS %.1f ps, hold FF WNS %.1f ps, slew, capacitance and fanout violations %d" \
+  [setup_wns] $hold_slow $hold_fast $misses]
+file copy -force $build_dir/route/route_drc.rpt $out_dir/route_drc.rpt
 write_db $out_dir/$design.odb
 
 # after

@@ -31,17 +31,15 @@ grepair: groute
 	@cat $(FLOW_BUILD)/grepair/grepair.txt
 
 # Detailed routing takes most of the machine's cores, with nothing else running.
-# ROUTE_END_ITER and ECO_END_ITER, empty by default, cap the detailed router's
-# iterations in the route and ECO stages.
+# ROUTE_END_ITER, empty by default, caps the detailed router's iterations.
 ROUTE_THREADS ?= 14
 ROUTE_END_ITER ?=
-ECO_END_ITER ?=
 route: grepair
 	$(call flow_stage,route,$(FLOW_BUILD)/grepair/inputs.sha256 $(FLOW_COMMON) flow/route.tcl,THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) $(FLOW_TOOLS),cdf_emulator.odb,env THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) openroad -no_init -exit flow/route.tcl)
 
-# The ECO round reroutes what its repair touched, on the router's threads.
+# The ECO round swaps cell flavors on the routed database and routes nothing.
 eco: route
-	$(call flow_stage,eco,$(FLOW_BUILD)/route/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/eco.tcl,THREADS=$(ROUTE_THREADS) ECO_END_ITER=$(ECO_END_ITER) $(FLOW_TOOLS),cdf_emulator.odb,env THREADS=$(ROUTE_THREADS) ECO_END_ITER=$(ECO_END_ITER) openroad -no_init -exit flow/eco.tcl)
+	$(call flow_stage,eco,$(FLOW_BUILD)/route/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/eco.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,env THREADS=$(THREADS) openroad -no_init -exit flow/eco.tcl)
 	@cat $(FLOW_BUILD)/eco/eco.txt
 
 # FINAL_FROM=route takes the routed database past the ECO round.
