@@ -936,14 +936,33 @@ models are copied into handoff/ by ``make handoff-update``.
      - clocks, port budgets, drivers, loads, derates and exceptions with their reasons
    * - cdf_emulator.lef
      - 310.50 x 106.38 um, 572 signal pins on their edges, VDD and VSS on the M7 straps, M1 to M7 blocked
-   * - cdf_emulator_MODE_CORNER.lib
-     - write_timing_model of the routed block, one corner per session, without driving cells
+   * - cdf_emulator_MODE_CORNER.lib, cdf_emulator_MODE_CORNER_early.lib
+     - write_timing_model of the routed block, one corner per session, without driving cells, timed on the late and on the early paths
 
 Port budgets in the SDC count from the clock's edge at the block's pin. The
-models carry the block's insertion delay as clock tree path arcs, and no
-derates. They give one clock-to-output arc per pin, so hold at the outputs
-is optimistic and must be timed on the netlist. ``make handoff-check`` reads
-the views back and compares the models with the flat block within 25 ps. On
-the second full pass the ports agree and the models miss that tolerance at
-154, 28 and 22 port figures (func at SS, TT and FF) and 147, 21 and 16
-(scan_shift), for the reasons above.
+models carry the block's insertion delay as clock tree path arcs. Each mode
+and corner has two of them, the late one timed on the latest paths and the
+early one on the earliest. write_timing_model sets the SDC's derates aside,
+so the generator times the block again with and without them and moves
+every setup, hold and clock-to-output arc by the difference. The models
+therefore already hold the block's 5% OCV, and 10% on the typical-only
+macros. The chip must read them as the late and early library of one corner
+(``read_liberty -max`` and ``-min``) together with that corner's cells, and
+leave them underated, as cdf_emulator_MODE.sdc does. Derating them again
+counts the OCV twice.
+
+The setup arcs of core_rst_n and fabric_rst_n hold the delay from the pin to
+the synchronizers without clock latency. The SDC times them as a one-period
+maximum delay with ``-ignore_clock_latency``, and as an ordinary setup check
+they are pessimistic by the block's insertion delay. The models take the
+clock pin as an ideal edge, about 15 ps faster than behind a BUFx4 at SS,
+and a long port net is a lumped capacitance. ``make handoff-check`` reads
+the views back and compares the models with the flat block within 25 ps.
+On the third full pass's database the ports agree, and every figure of the
+twelve models lies within 25 ps of the flat block except the setup of
+scan_in[3] and scan_in[4] at SS, 25.4 and 28.5 ps pessimistic in both modes
+(on the second pass, scan_in[4] alone at 30 ps, whose 36.6 fF port net
+reaches the input buffer far from the pin; a Liberty pin holds such a net
+only as a lumped capacitance). The comparison uses the same flat timing that
+the derate offsets come from, so it shows that the models are consistent
+with it, not that an independent extraction agrees.

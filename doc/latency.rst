@@ -56,12 +56,12 @@ Source of the figures
    * - generator
      - ``scripts/latency_doc.py``, on the logs of ``make latency``
    * - command
-     - ``make latency-doc GATE_NETLIST=build/flow/final/cdf_emulator.v GATE_BUILD=build/gate LATENCY_RUN='second full pass (flow of commit 8b8c8c2), second full pass record in runs/'``
+     - ``make latency-doc GATE_NETLIST=build/flow/final/cdf_emulator.v GATE_BUILD=build/gate LATENCY_RUN='third full pass (flow of commit 10ac2b2), third full pass record in runs/'``
    * - checkout (RTL, testbench, cases)
-     - ``08c5453bbc3039748729f652f9001c44ac465141``
+     - ``10ac2b2d5c2b86ce66851296607dd882dedb46d8``
    * - netlist
-     - second full pass (flow of commit 8b8c8c2), second full pass record in runs/, ``build/flow/final/cdf_emulator.v``
+     - third full pass (flow of commit 10ac2b2), third full pass record in runs/, ``build/flow/final/cdf_emulator.v``
    * - netlist sha256
-     - ``db61ce3835c0a8db1be87ec9a464ff8af52296b7673137b79397ea76bde7725c``
+     - ``61bde95773548c6fb1abe942d76795534e9d4dd3b10b62c9476a6a7b1bac2d48``
    * - logs
      - ``build/gate/latency/rtl/workload.log``, ``build/gate/latency/netlist/workload.log``

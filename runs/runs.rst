@@ -191,3 +191,48 @@ until a run reaches routing.
      - 9,059 (router's count)
      - 53,536 without taps, fill and decaps; 8,101 um2
      - 10_second_pass
+   * - 24, third pass placement (host word and west port buffers held)
+     - placement
+     - -3.6
+     - -20.9
+     - +28.3
+     -
+     -
+     - 48,009, 53.2%
+     - 11_third_pass
+   * - 25, third pass, second pass's layer settings, detailed route stopped
+     - detailed route, iteration 1 started
+     -
+     -
+     -
+     - 0 (5 extra iterations)
+     - 46,442 after iteration 0
+     -
+     - 11_third_pass
+   * - 26, third pass, M2 0.45 and M4 0.20, global route and repair
+     - global route, repaired
+     - -42.9
+     - -1,164.7
+     - +0.9
+     - 0 (10 extra iterations)
+     -
+     - 59,747 with taps
+     - 11_third_pass
+   * - 27, third pass, detailed route (router's limit)
+     - routed
+     -
+     -
+     -
+     - 0
+     - 0 after iteration 16
+     -
+     - 11_third_pass
+   * - 28, third pass, ECO round (flavor swaps) and final
+     - routed, final, sign-off
+     - +9.1
+     - 0.0
+     - +1.1
+     - 0
+     - 0 (router's count); deck and checker markers in sign-off
+     - 54,384 without taps, fill and decaps; 8,185 um2
+     - 11_third_pass

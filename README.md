@@ -9,21 +9,21 @@ edge. A host on an AHB-Lite port loads the default tables and runs frames.
 It is a flat ASAP7 block at 800 MHz (SS), about 50,000 cells and 20 SRAM
 macros.
 
-![routed layout](runs/images/final_second_pass.png)
+![routed layout](runs/images/final_third_pass.png)
 
-The design is **not signed off**. The second full pass (flow of commit
-8b8c8c2, runs/ second full pass record) took the frozen RTL to a routed GDS
-with the lane rows moved east behind a 30 um west gap, and ran the full
-sign-off in both modes: SIGNOFF FAIL, with 20 checks passed. The rtl, sdc
-and clocks classes and the electrical class's port buffers now pass, and
-fail only because their pending rows were still listed when the run was
-made; those rows are gone. Routing, DRC, LVS, setup and hold at a few
-picoseconds, and slew stay open (`signoff/pending`, `runs/signoff.csv`).
-The detailed route was capped at four iterations to reach sign-off within
-one session and left 9,059 violations, 98% of them in the band between the
-lane rows, and the ECO round failed; both are described in the record. The
-project's own checks pass except the bus plan's west-port layers and the
-hand-off models' read-back, which are listed in `signoff/pending` too.
+The design is **not signed off**. The third full pass (runs/ third full pass
+record) took the frozen RTL to a routed GDS whose detailed route ended with
+no violation in the router's own count, after the host word's 768 flops left
+the band between the lane rows and the global router moved the longest
+buses to M6 over the rows. An ECO round of threshold-voltage swaps then met
+setup and hold in both modes at every corner. Its full sign-off run (commit
+10ac2b2, `runs/signoff.csv`) gives SIGNOFF FAIL with 24 checks passed: setup,
+hold and LVS shorts now pass, and fail only on pending rows that are left
+over and now removed. Open are 43 slew misses on three nets, 5 M2 shapes of
+the database missing from the GDS, and the kit deck's and the router
+checker's corner-spacing and V1-enclosure markers, whose cause is not yet
+known (`signoff/pending`). The project's own checks pass except the hand-off
+models' read-back at two scan inputs (25.4 and 28.5 ps against 25 ps).
 
 ## RTL freeze
 
@@ -35,43 +35,44 @@ test, named in its commit message and in runs/.
 
 ## Targets and measured results
 
-Layout figures come from the second full pass (runs/ second full pass
+Layout figures come from the third full pass (runs/ third full pass
 record): the flow's final stage at SS with 5% OCV, 10% on the typical-only
 macros, the specified uncertainties, propagated clocks and OpenRCX
-parasitics, and the full sign-off run recorded in `runs/signoff.csv`. Runs
-are listed in [runs/](runs/runs.rst).
+parasitics, and the full sign-off run of commit 10ac2b2 recorded in
+`runs/signoff.csv`. Runs are listed in [runs/](runs/runs.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput | 1 symbol per lane per cycle | 1.0 | bench `+test=workload` on RTL and on the final netlist, second full pass |
-| latency, accept to message | at most 10 core cycles | 9 on both lanes, smallest and largest, on RTL and on the final netlist; single-pass arrays also 9 at `COST_WIDTH` 8 and 12 | `make latency` and sign-off's bench, second full pass; `make bench-widths` |
-| core_clk setup, SS | slack >= 0 at 1.25 ns | -7.9 ps on 8 endpoints, not met | full sign-off run, second full pass |
-| fabric_clk setup, SS | slack >= 0 at 2.5 ns | +266.1 ps | flow final stage, second full pass |
-| hold, SS and FF | slack >= 0 | -0.3 ps at FF on one port path, not met | full sign-off run, second full pass |
-| clock slew at TT | at most 60 ps | met (clocks check's slew items pass) | full sign-off run, second full pass |
-| slew, capacitance, fanout | Liberty's limits | 151 slew misses at SS, not met | full sign-off run, second full pass |
-| routing DRC, LVS | clean | 9,059 router violations after a capped route, 233 traced shorts, not met | route stage and sign-off, second full pass |
-| global route | no overflow | 0, after 5 of the router's default extra iterations; busiest band cut 74% of its tracks | groute stage and `make route-demand`, second full pass |
-| SLVT share | at most 32% of cells | 3.9% (2,069 of 53,536) | floorplan check on the final database, second full pass |
-| starting utilization | 52% | 51.8% (55.3% after routing, fill aside) | floorplan check on the final database, second full pass |
-| outline | 3:1, west to east | core 306.18 x 102.06 um, die 310.50 x 106.38 um | floorplan stage, second full pass |
-| cells | about 50,000 | 46,196 synthesized, 53,536 routed (taps, fill and decaps aside) | flow, second full pass |
-| scan | 8 chains, 7 on core_clk within 10% | 7 x 1,371 and 1 x 1,126 flops; every chain shifts on the final netlist | `make scan-sim`, second full pass |
-| bus plan | each group in its window, each bus on its layers | 28 groups and 12 buses pass; the west port's wire has 44% and 47% on M6 against 50%, not met | `make check-bus-plan` on the final database, second full pass |
-| coverage | 90% of lines and branches | 100% (641/641), 99.7% (307/308) | sign-off coverage check, second full pass |
-| mutants | 85% of 30, 70% of 20 | no survivor in the draw | sign-off mutants check, second full pass |
-| power, static drop | 3% per rail | 132.13 mW at TT, which counts every macro twice (`make power-breakdown`); drop within the limit (ir passed) | full sign-off run, second full pass |
+| throughput | 1 symbol per lane per cycle | 1.0 | sign-off's bench and `make latency` on RTL and on the final netlist, third full pass |
+| latency, accept to message | at most 10 core cycles | 9 on both lanes, smallest and largest, on RTL and on the final netlist; single-pass arrays also 9 at `COST_WIDTH` 8 and 12 | `make latency` and sign-off's bench, third full pass; `make bench-widths` |
+| core_clk setup, SS | slack >= 0 at 1.25 ns | +9.1 ps, met | full sign-off run, third full pass |
+| fabric_clk setup, SS | slack >= 0 at 2.5 ns | +285.9 ps | flow final stage, third full pass |
+| hold, SS and FF | slack >= 0 | +1.1 ps at FF, +26.0 ps at SS, met | full sign-off run, third full pass |
+| clock slew at TT | at most 60 ps | met (41.5 ps, clocks check) | full sign-off run, third full pass |
+| slew, capacitance, fanout | Liberty's limits | 43 slew misses at SS (worst 334 ps against 320 ps) on three nets, not met | full sign-off run, third full pass |
+| routing DRC, LVS | clean | 0 violations in the router's count and no LVS short; 16,158 V1 enclosure and 2,481 corner-spacing markers from the kit's deck, 8,174 corner-spacing markers from the router's checker and 5 M2 shapes missing from the GDS, not met | route stage and sign-off, third full pass |
+| global route | no overflow | 0, after 10 of the router's default extra iterations; busiest band cut 68% of its tracks | groute stage and `make route-demand`, third full pass |
+| SLVT share | at most 32% of cells | 3.9% (2,110 of 54,384) | floorplan check on the final database, third full pass |
+| utilization | 52% at the start | 51.8% at the start, 55.5% after routing (fill aside) | floorplan check and sign-off, third full pass |
+| outline | 3:1, west to east | core 306.18 x 102.06 um, die 310.50 x 106.38 um | floorplan stage |
+| cells | about 50,000 | 46,196 synthesized, 54,384 routed (taps, fill and decaps aside) | flow, third full pass |
+| scan | 8 chains, 7 on core_clk within 10% | 7 x 1,371 and 1 x 1,126 flops; every chain shifts on the final netlist | `make scan-sim`, third full pass |
+| bus plan | each group in its window, each bus on its layers | every group and bus passes; the west port has 70% of its wire on M6 in lane 1 | `make check-bus-plan` on the final database, third full pass |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | sign-off coverage check, third full pass |
+| mutants | 85% of 30, 70% of 20 | no survivor in the draw | sign-off mutants check, third full pass |
+| power, static drop | 3% per rail | 132.25 mW at TT, which counts every macro twice (`make power-breakdown`, second pass); drop 2.17% (15.2 mV) | full sign-off run, third full pass |
 
 ## Hand-off views
 
 `make handoff` builds the GDS, a netlist for simulation and STA, one with
 every cell and supply for LVS, SPEF at SS, TT and FF, the SDC of each mode,
-the LEF abstract and Liberty models of each mode at SS, TT and FF. The LEF
-and Liberty files in handoff/ come from the second full pass, and sign-off's
-rebuilt check holds them to a fresh build. `make handoff-check` reads the
-views back: the ports of the LEF and both netlists agree, and the Liberty
-models miss the 25 ps tolerance against the flat block at up to 154 port
-figures a model (see the integration notes). No release has been made.
+the LEF abstract and, for each mode and corner, a late and an early Liberty
+model that carry the block's derates. The LEF and Liberty files in handoff/
+come from the third full pass, and sign-off's rebuilt check holds them to a
+fresh build. `make handoff-check` reads the views back: the ports of the LEF
+and both netlists agree, and every model figure lies within 25 ps of the
+flat block except the setup of scan_in[3] and scan_in[4] at SS (25.4 and
+28.5 ps, see the integration notes). No release has been made.
 
 ## Tools
 
@@ -100,7 +101,7 @@ copied here. `make model` needs rumur and installs it with apt if missing.
 | `make power-breakdown`, `make latency-doc`, `make integration-tables` | the power table, doc/latency.rst and the measured tables of doc/integration.rst, from a final build and its sign-off run |
 | `make route-demand` | nets against tracks across the lane band and the pin channels, from the global route |
 | `make model` | the two Murphi models and their negative variants (outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `groute`, `grepair`, `route`, `eco`, `final` | the flow stages; each reruns only when the content of its inputs changes. `ROUTE_END_ITER` and `ECO_END_ITER` cap the detailed router, which otherwise runs to its own limit, and `FINAL_FROM=route` takes the final stage past the ECO round |
+| `make synth`, `floorplan`, `place`, `cts`, `groute`, `grepair`, `route`, `eco`, `final` | the flow stages; each reruns only when the content of its inputs changes. `ROUTE_END_ITER` caps the detailed router, which otherwise runs to its own limit, and `FINAL_FROM=route` takes the final stage past the ECO round |
 | `make lane-unit`, `make core-unit`, `make fabric-unit` | unit benches of the lane, the context copy and the fabric side |
 
 The test command is `make ci`. Results go to `build/`, which is best made a
