@@ -10,6 +10,16 @@ read_corner_views
 read_db $build_dir/route/$design.odb
 set block [ord::get_db_block]
 
+# extract_parasitics rewrites every wire and drops the detailed router's
+# patches (95,699 on the third pass, whose GDS then showed them as M2
+# min-area, V1 enclosure and corner-spacing markers). This session chooses
+# the swaps on an extracted copy in memory; flow/eco_apply.tcl applies them
+# to the routed database as the router wrote it.
+set routed_master [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_master [$inst getName] [[$inst getMaster] getName]
+}
+
 set report [open $out_dir/eco.txt w]
 proc note {text} {
   global report
@@ -186,7 +196,17 @@ close $report_file
 note [format "after the swaps: setup SS WNS %.1f ps, hold SS WNS %.1f ps, hold FF WNS %.1f ps, slew, capacitance and fanout violations %d" \
   [setup_wns] $hold_slow $hold_fast $misses]
 file copy -force $build_dir/route/route_drc.rpt $out_dir/route_drc.rpt
-write_db $out_dir/$design.odb
+set swaps [open $out_dir/swaps.txt w]
+set swap_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $routed_master [$inst getName]]} {
+    puts $swaps "[$inst getName] $master"
+    incr swap_count
+  }
+}
+close $swaps
+note "swaps listed for the routed database: $swap_count"
 
 # after
 extract_both_corners $out_dir/after.spef
@@ -196,3 +216,6 @@ set drc [open $out_dir/route_drc.rpt]
 note "detailed route: [regexp -all -line {^\s*violation type:} [read $drc]] DRC violations in the router's report"
 close $drc
 close $report
+
+# the routed database, with its patches, and the swaps
+exec openroad -no_init -exit flow/eco_apply.tcl >@ stdout 2>@ stderr

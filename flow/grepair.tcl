@@ -37,6 +37,77 @@ proc elapsed {step} {
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
+
+# Large select nets across the band pick up long detours in the detailed
+# route: on the third pass a 73-sink net left this stage at 243 ps and was
+# routed to 345 ps, over the 320 ps limit. Nets of 48 sinks or more that
+# reach 70% of the limit here are split in two, the far half of their sinks
+# behind a second buffer.
+proc split_slow_fanout {min_sinks slew_ps} {
+  global primary_suffix
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $min_sinks} continue
+    set driver NULL
+    set loads {}
+    set clock_net 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        if {[[$iterm getMTerm] getName] eq "CLK"} { set clock_net 1 }
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || $clock_net || [llength $loads] < $min_sinks} continue
+    set worst 0.0
+    foreach iterm $loads {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $slew_ps} {
+      lappend candidates [list [$net getName] $driver $loads $worst]
+    }
+  }
+  set split 0
+  foreach candidate $candidates {
+    lassign $candidate name driver loads worst
+    set origin [$driver getBBox]
+    set positions {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      set distance [expr {abs([$box xMin] - [$origin xMin]) + abs([$box yMin] - [$origin yMin])}]
+      lappend positions [list $distance $iterm [$box xMin] [$box yMin]]
+    }
+    set positions [lsort -real -index 0 $positions]
+    set far [lrange $positions [expr {[llength $positions] / 2}] end]
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach entry $far {
+      lassign $entry distance iterm px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {$x / [llength $far] / $dbu}]
+    set y [expr {$y / [llength $far] / $dbu}]
+    set driver_master [[$driver getInst] getMaster]
+    set cell BUFx4f_ASAP7_75t_$primary_suffix
+    if {[string match BUF* [$driver_master getName]]} {
+      set cell [$driver_master getName]
+    }
+    insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins -location [list $x $y] \
+      -buffer_name split_$name
+    puts [format "split %s: %d sinks, %.1f ps at most; %d behind split_%s (%s) at %.2f %.2f um" \
+      $name [llength $loads] $worst [llength $far] $name $cell $x $y]
+    incr split
+  }
+  return $split
+}
+set split_nets [split_slow_fanout 48 224.0]
 elapsed repair_design
 repair_timing -setup
 elapsed "setup repair"
@@ -59,5 +130,6 @@ proc note {text} {
 estimate_parasitics -global_routing
 note "timing at SS and FF with OCV derates and uncertainty, propagated clocks, global-route parasitics after repair"
 timing_summary $out_dir
+note "large nets split behind a second buffer: $split_nets"
 note "cells [llength [[ord::get_db_block] getInsts]] (taps included)"
 close $report

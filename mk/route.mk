@@ -39,7 +39,7 @@ route: grepair
 
 # The ECO round swaps cell flavors on the routed database and routes nothing.
 eco: route
-	$(call flow_stage,eco,$(FLOW_BUILD)/route/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/eco.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,env THREADS=$(THREADS) openroad -no_init -exit flow/eco.tcl)
+	$(call flow_stage,eco,$(FLOW_BUILD)/route/inputs.sha256 $(FLOW_COMMON) $(FLOW_SDC) flow/timing.tcl flow/eco.tcl flow/eco_apply.tcl,THREADS=$(THREADS) $(FLOW_TOOLS),cdf_emulator.odb,env THREADS=$(THREADS) openroad -no_init -exit flow/eco.tcl)
 	@cat $(FLOW_BUILD)/eco/eco.txt
 
 # FINAL_FROM=route takes the routed database past the ECO round.
