@@ -71,20 +71,29 @@ proc flavor_master {master step} {
   return [[ord::get_db] findMaster $base[lindex $order $index]]
 }
 
+# The instance of a pin object, taken from the timer: by name, findInst misses
+# every name with escaped brackets (every bus register), and such registers
+# were never swapped.
 proc pin_instance {pin} {
-  set slash [string last / $pin]
-  if {$slash < 0} {
+  set cells [get_cells -quiet -of_objects $pin]
+  if {[llength $cells] != 1} {
     return NULL
   }
-  return [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+  return [sta::sta_to_db_inst $cells]
 }
 
-proc path_instances {paths} {
+# With skip_endpoint, the capturing register is left out: its slower flavor
+# delays no data and raises its own hold time.
+proc path_instances {paths {skip_endpoint 0}} {
   set insts {}
   foreach path $paths {
+    set endpoint NULL
+    if {$skip_endpoint} {
+      set endpoint [pin_instance [get_property $path endpoint]]
+    }
     foreach point [get_property $path points] {
-      set inst [pin_instance [get_full_name [get_property $point pin]]]
-      if {$inst ne "NULL"} {
+      set inst [pin_instance [get_property $point pin]]
+      if {$inst ne "NULL" && $inst ne $endpoint} {
         dict set insts [$inst getName] $inst
       }
     }
@@ -123,7 +132,7 @@ proc swap_hold_paths {margin setup_margin} {
   foreach corner {fast slow} {
     set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
                  -endpoint_path_count 1 -slack_max $margin]
-    foreach inst [path_instances $paths] {
+    foreach inst [path_instances $paths 1] {
       set old [$inst getMaster]
       set master [flavor_master [$old getName] -1]
       if {$master eq "NULL"} continue
@@ -162,7 +171,7 @@ proc swap_slew_drivers {file} {
     set drivers {}
     foreach pin [slew_pins $file] {
       foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction == output"] {
-        set inst [pin_instance [get_full_name $driver]]
+        set inst [pin_instance $driver]
         if {$inst ne "NULL"} {
           dict set drivers [$inst getName] $inst
         }
@@ -201,7 +210,7 @@ set swap_count 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ne [dict get $routed_master [$inst getName]]} {
-    puts $swaps "[$inst getName] $master"
+    puts $swaps [list [$inst getName] $master]
     incr swap_count
   }
 }

@@ -65,7 +65,7 @@ foreach corner {SS TT FF} {
 
 # SDC for integration, one file per mode
 # The shared part is written in place of its source line, so each file stands alone.
-# The Liberty models read a copy without the driving cells.
+# The Liberty models read a copy without the driving cells, and the slews that they give.
 foreach mode {func scan_shift} {
   set integration [open $out_dir/${design}_$mode.sdc w]
   set model [open $out_dir/model/$mode.sdc w]

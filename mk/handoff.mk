@@ -50,9 +50,11 @@ handoff: $(HANDOFF_DEPENDS)
 	  HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_BUILD=$(HANDOFF_BUILD) openroad -no_init -exit flow/handoff.tcl)
 	@echo $(HANDOFF_MODELS) | tr ' ' '\n' | xargs -P $(HANDOFF_JOBS) -I{} sh -c '\
 	  model={}; echo "model $$model: running, log in $(HANDOFF_BUILD)/model_$$model.log"; \
-	  HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_MODE=$${model%_*} HANDOFF_CORNER=$${model##*_} \
-	    openroad -no_init -exit flow/handoff_model.tcl > $(HANDOFF_BUILD)/model_$$model.log 2>&1 \
-	    || { tail -20 $(HANDOFF_BUILD)/model_$$model.log; echo "model $$model: FAILED"; exit 255; }'
+	  for step in slews model; do \
+	    HANDOFF_STEP=$$step HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_MODE=$${model%_*} HANDOFF_CORNER=$${model##*_} \
+	      openroad -no_init -exit flow/handoff_model.tcl >> $(HANDOFF_BUILD)/model_$$model.log 2>&1 \
+	      || { tail -20 $(HANDOFF_BUILD)/model_$$model.log; echo "model $$model: FAILED"; exit 255; }; \
+	  done'
 	@ls -l $(HANDOFF_BUILD) | grep -E '\.(gds|v|spef|sdc|lef|lib)$$'
 
 # The LEF and Liberty abstracts are committed; sign-off's rebuilt check holds them to a fresh build.
@@ -88,7 +90,8 @@ handoff-check: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_CHECK)/flat/$(model).
 
 # Bad views must fail the read-back where the good ones pass: a LEF without
 # the pin cost0_ready, and the SS model of the functional mode written with the
-# driving cells that the hand-off leaves out. Needs a handoff-check run first.
+# driving cells that the hand-off leaves out (they override the slews beside
+# them). Needs a handoff-check run first.
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad
 handoff-check-bad: $(HANDOFF_CHECK)/flat/func_SS.txt
 	@test -s $(HANDOFF_CHECK)/wrapper.v && test -s $(HANDOFF_CHECK)/wrapper_func_SS.log || { echo "make handoff-check first"; exit 1; }
@@ -105,6 +108,7 @@ handoff-check-bad: $(HANDOFF_CHECK)/flat/func_SS.txt
 	ln -s $(abspath $(HANDOFF_BUILD))/cdf_emulator.lef $(abspath $(HANDOFF_BUILD))/cdf_emulator_SS.spef \
 	  $(abspath $(HANDOFF_BUILD))/cdf_emulator_func.sdc $(abspath $(HANDOFF_BUILD))/liberty $(HANDOFF_BAD)/model/
 	cp $(HANDOFF_BUILD)/cdf_emulator_func.sdc $(HANDOFF_BAD)/model/model/func.sdc
+	cp $(HANDOFF_BUILD)/model/slews_func_SS.sdc $(HANDOFF_BAD)/model/model/
 	$(call handoff_run,model func_SS with driving cells,$(HANDOFF_BAD)/model.log,\
 	  HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_BUILD=$(HANDOFF_BAD)/model HANDOFF_MODE=func HANDOFF_CORNER=SS \
 	  openroad -no_init -exit flow/handoff_model.tcl)

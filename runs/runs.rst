@@ -236,3 +236,39 @@ until a run reaches routing.
      - 0 (router's count); deck and checker markers in sign-off
      - 54,384 without taps, fill and decaps; 8,185 um2
      - 11_third_pass
+   * - 29, third pass's route, ECO round with the router's patches kept, final
+     - routed, final, sign-off routing, drc and lvs
+     - +9.1
+     - 0.0
+     - +1.1
+     - 0
+     - 0 (router's checker and deck in sign-off)
+     - 54,384 without taps, fill and decaps; 8,185 um2
+     - 12_fourth_pass
+   * - 30 to 32, third pass's global route: slew margin 30%, fanout limit 64, split of large slow nets
+     - global route, repaired
+     - -50.0, -42.1, -42.6
+     - -1,429.2, -1,143.7, -1,145.7
+     - +1.6, +0.7, +0.8
+     - 0
+     -
+     - 59,865, 59,821, 59,766 with taps
+     - 12_fourth_pass
+   * - 33, release run: clean checkout of commit 990fb1a, ``make signoff --record``
+     - sign-off, SIGNOFF FAIL (hold at FF, rebuilt)
+     - +5.7
+     - 0.0
+     - -0.1 (one scan path at FF)
+     - 0
+     - 0 (router; sign-off routing, drc and lvs pass)
+     - 54,403 without taps, fill and decaps; 8,188 um2
+     - 12_fourth_pass
+   * - 34, closing run: release run's stages to the route, ECO round with register swaps, final, ``make signoff --record``
+     - sign-off, SIGNOFF PASS
+     - +5.7
+     - 0.0
+     - +3.3
+     - 0
+     - 0 (router; sign-off routing, drc and lvs pass)
+     - 54,403 without taps, fill and decaps; 8,188 um2
+     - 12_fourth_pass

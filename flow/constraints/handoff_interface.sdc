@@ -6,6 +6,7 @@ set_propagated_clock [all_clocks]
 # drivers and loads
 # The Liberty models are written without these two lines, because write_timing_model
 # counts a port's driving cell into its arcs. The chip's own drivers then count once.
+# The models are timed at the slew that these drivers give at each pin instead.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_clk}]
 set_load 2 [get_ports {sym0_ready sym1_ready}]
