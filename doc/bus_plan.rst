@@ -611,14 +611,12 @@ the same.
 Status
 ------
 
-On the place stage's database of this floorplan every register group passes
-(``make check-bus-plan``, 28 group items). That database has no routed
-wires, so its 14 layer items are NOT RUN. No routed database of this
-floorplan exists yet, and the layers have only been held to the first full
-pass's routing on the old floorplan (commit 7bbca99). There all 14 bus items
-pass with this page, the cost port at 75% (lane 0) and 73% (lane 1) on M2, M4
-and M6. The same run fails the port rows' and queue heads' windows in both
-lanes (8 group items), as it must, because that floorplan had no port rows.
+On the final database of the fourth full pass's closing run (fourth full
+pass record in runs/) every register group and every bus passes
+(``make check-bus-plan``, 28 group items and 14 layer items). The west port
+has 59% (lane 0) and 71% (lane 1) of its wire on M6 against 50%, the cost
+port 63% and 68% on M2, M4 and M6 against 50%, and each station bus 93% or
+more on M2 to M5 against 80%.
 
 ``make check-bus-plan-negative`` shows that the check fails each of five
 edited copies of the placed database: station 2 of lane 0 moved 100 um
@@ -629,19 +627,11 @@ wires, one with a station bus on M7 and one with lane 0's cost port on M7.
 Open points
 ~~~~~~~~~~~
 
-The placement fills each box's rows from its lower edge in name order. Lane
-0's queue heads therefore fill y 53.1 to 61.2 while their pins span y 54.0
-to 103.2, and lane 1's fill y 2.6 to 10.7 against pins at y 2.9 to 52.2. A
-head then stands a mean of 21.8 um from its pin in y (43 um at most) and
-only 7.4 um in x, so most of the cost port would run along the edge on the
-vertical layers. We expect the cost port rule to fail once this placement is
-routed (an estimate from the placed positions, not a routed run). The window
-check cannot see it, because it holds x and the half only. Each head should
-be held in the row in front of its own pin. The intake rows are filled the
-same way (y 68.4 to 69.8 in lane 0, pins at y 72.4 to 84.5), which adds up
-to 16 um of vertical wire to a bus that runs 64 um on M6, so the west port
-rule is not at risk.
+The placement stage holds each queue-head flop in the row in front of its
+own pin and each west port's buffer in the row of its pin (second and third
+full pass records); on the routed database of the closing run the cost port
+and west port rules pass.
 
-Lane 0's credit flop stands beside its queue (x 263) and lane 1's beside
-its counter (x 84). Both are inside the window, but in lane 1 the long wire
-is on the ready input, which has the smaller budget.
+In the closing run lane 0's credit flop stands at x 119.6 um and lane 1's
+at x 153.4 um, both inside the window; their routed setup slack at SS is
+809.9 and 703.2 ps (final stage).

@@ -12,10 +12,9 @@ grid and for routing across it.
 The measured tables below are written by ``scripts/integration_tables.py``
 (``make integration-tables``) from the final layout, its sign-off run, the
 scan chain report and the power breakdown. Each table names the run that made
-it. At present that is the second full pass (flow of commit 8b8c8c2, second
-full pass record in runs/), which is **not signed off**: its detailed route
-was capped and unfinished, and its setup, hold, slew and routing misses are
-listed in the sign-off pending list and will change the figures. The tables are renewed from the release run. Between the
+it. At present that is the closing run of the fourth full pass (fourth full
+pass record in runs/), whose sign-off run gave SIGNOFF PASS; a clean-checkout
+run of its commit is still to be made. Between the
 markers the generator rewrites the text, so edit the generator instead.
 
 Pins and layers
@@ -83,7 +82,7 @@ rows, with ``core_clk`` alone at the centre of the edge.
      - x 106.38 to 115.02
      - ``core_rst_n``, ``scan_mode``, ``scan_enable``, ``scan_in[0:7]``, ``scan_out[0:7]``
 
-Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
+Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
 
 .. end generated: pins
 
@@ -128,8 +127,7 @@ synchronizers.
 The table below gives the worst slack at each port group. For outputs it is
 the slack at the port. For inputs it is the worst slack of the endpoints whose
 worst path starts at a port of the group, so an input path that is never an
-endpoint's worst does not show. The negative hold slack on the west inputs
-(``sym0_data[5]``) is one of the first pass's open misses.
+endpoint's worst does not show.
 
 .. begin generated: port_slack
 
@@ -151,164 +149,164 @@ endpoint's worst does not show. The negative hold slack on the west inputs
      - ``sym*_valid``, ``sym*_data`` in
      - func
      - 450
-     - 223
-     - 387
-     - 482
-     - 13.0
-     - 6.9
-     - -0.3
+     - 49
+     - 276
+     - 407
+     - 31.0
+     - 16.7
+     - 5.5
    * - west
      - ``sym*_ready`` out
      - func
      - 450
-     - 358
-     - 476
-     - 542
-     - 159.2
-     - 109.6
-     - 81.6
+     - 270
+     - 427
+     - 512
+     - 174.6
+     - 118.2
+     - 87.1
    * - east
      - ``cost*_ready`` in
      - func
      - 650
-     - 15
-     - 181
-     - 274
-     - 91.7
-     - 72.3
-     - 51.5
+     - 48
+     - 200
+     - 285
+     - 85.4
+     - 61.0
+     - 43.3
    * - east
      - ``cost*_valid``, ``cost*_data`` out
      - func
      - 650
-     - 92
-     - 217
-     - 288
-     - 96.1
-     - 65.8
-     - 47.4
+     - 70
+     - 198
+     - 271
+     - 96.5
+     - 66.8
+     - 48.4
    * - north
      - ``ahb_*`` in
      - func
      - 1100
-     - 265
-     - 549
-     - 709
-     - 24.4
-     - 19.7
-     - 14.4
+     - 295
+     - 621
+     - 780
+     - 41.6
+     - 24.6
+     - 10.6
    * - north
      - ``ahb_*`` out
      - func
      - 1100
-     - 1083
-     - 1154
-     - 1197
-     - 98.2
-     - 65.7
-     - 46.1
+     - 1040
+     - 1119
+     - 1163
+     - 95.8
+     - 64.2
+     - 44.6
    * - north
      - ``scan_in*`` in
      - func
      - 30% of the period
-     - 561
-     - 621
-     - 659
-     - 23.4
-     - 14.3
-     - 9.8
+     - 558
+     - 615
+     - 652
+     - 31.0
+     - 21.5
+     - 16.5
    * - north
      - ``scan_out*`` out
      - func
      - 30% of the period
-     - 507
-     - 577
-     - 616
-     - 114.6
-     - 78.8
-     - 57.5
+     - 526
+     - 602
+     - 639
+     - 104.7
+     - 74.9
+     - 57.0
    * - west
      - ``sym*_valid``, ``sym*_data`` in
      - scan_shift
      - 450
-     - 8973
-     - 9137
-     - 9232
-     - 13.0
-     - 6.9
-     - -0.3
+     - 8799
+     - 9026
+     - 9157
+     - 31.0
+     - 16.7
+     - 5.5
    * - west
      - ``sym*_ready`` out
      - scan_shift
      - 450
-     - 9193
-     - 9297
-     - 9356
-     - 159.2
-     - 109.6
-     - 81.6
+     - 9138
+     - 9273
+     - 9349
+     - 174.6
+     - 118.2
+     - 87.1
    * - east
      - ``cost*_ready`` in
      - scan_shift
      - 650
-     - 8765
-     - 8931
-     - 9024
-     - 91.7
-     - 72.3
-     - 51.5
+     - 8798
+     - 8950
+     - 9035
+     - 85.4
+     - 61.0
+     - 43.3
    * - east
      - ``cost*_valid``, ``cost*_data`` out
      - scan_shift
      - 650
-     - 8927
-     - 9037
-     - 9101
-     - 96.1
-     - 65.8
-     - 47.4
+     - 8940
+     - 9044
+     - 9105
+     - 96.5
+     - 66.8
+     - 48.4
    * - north
      - ``ahb_*`` in
      - scan_shift
      - 1100
-     - 7765
-     - 8049
-     - 8209
-     - 24.4
-     - 19.7
-     - 14.4
+     - 7795
+     - 8121
+     - 8280
+     - 41.6
+     - 24.6
+     - 10.6
    * - north
      - ``ahb_*`` out
      - scan_shift
      - 1100
-     - 8624
-     - 8683
-     - 8719
-     - 98.2
-     - 65.7
-     - 46.1
+     - 8611
+     - 8681
+     - 8724
+     - 95.8
+     - 64.2
+     - 44.6
    * - north
      - ``scan_in*`` in
      - scan_shift
      - 30% of the period
-     - 6686
-     - 6746
-     - 6784
-     - 23.4
-     - 14.3
-     - 9.8
+     - 6683
+     - 6740
+     - 6777
+     - 31.0
+     - 21.5
+     - 16.5
    * - north
      - ``scan_out*`` out
      - scan_shift
      - 30% of the period
-     - 6632
-     - 6702
-     - 6741
-     - 114.6
-     - 78.8
-     - 57.5
+     - 6651
+     - 6727
+     - 6764
+     - 104.7
+     - 74.9
+     - 57.0
 
-Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
+Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
 
 .. end generated: port_slack
 
@@ -339,41 +337,41 @@ the neighbours must take that difference out of their side of the budget.
    * - ``core_clk``
      - SS
      - 510
-     - 390
-     - 43
+     - 391
+     - 35
      - 62.5
    * - ``core_clk``
      - TT
      - 510
-     - 286
-     - 35
+     - 288
+     - 31
      - 62.5
    * - ``core_clk``
      - FF
      - 510
-     - 228
-     - 29
+     - 231
+     - 27
      - 62.5
    * - ``fabric_clk``
      - SS
      - 315
-     - 271
+     - 296
      - 12
      - 125.0
    * - ``fabric_clk``
      - TT
      - 315
-     - 196
-     - 10
+     - 215
+     - 9
      - 125.0
    * - ``fabric_clk``
      - FF
      - 315
-     - 154
-     - 9
+     - 170
+     - 7
      - 125.0
 
-Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
+Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
 
 .. end generated: insertion
 
@@ -500,7 +498,7 @@ functional mode.
      - ``scan_in[7]``
      - ``scan_out[7]``
 
-Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
+Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
 
 .. end generated: chains
 
@@ -516,18 +514,18 @@ Source: second full pass (flow of commit 8b8c8c2), second full pass record in ru
      - worst hold slack
    * - SS
      - 10723
-     - 6686
-     - 23.4
+     - 6683
+     - 19.4
    * - TT
      - 10723
-     - 6746
-     - 12.8
+     - 6740
+     - 9.5
    * - FF
      - 10723
-     - 6784
-     - 3.1
+     - 6777
+     - 4.1
 
-Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
+Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
 
 .. end generated: shift
 
@@ -581,7 +579,7 @@ points, and the block's drop must then be checked again.
      - 306.56
      - 2.15 to 104.23
 
-Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
+Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
 
 .. end generated: straps
 
@@ -604,17 +602,17 @@ macro twice (see Power), so it is on the safe side.
      - limit (%)
      - worst point (um)
    * - VDD
-     - 1.69
-     - 11.8
+     - 1.70
+     - 11.9
      - 3
-     - ``u_lane0.u_store.g_small[2].u_bank.u_macro`` at (174.07, 87.552)
+     - ``macro_clock_buffer_0`` at (128.466, 102.33)
    * - VSS
-     - 2.15
-     - 15.1
+     - 2.17
+     - 15.2
      - 3
      - ``macro_clock_buffer_11`` at (156.438, 4.32)
 
-Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
+Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
 
 .. end generated: ir
 
@@ -641,9 +639,9 @@ shift mode was not measured.
    * - func
      - ``+test=workload``
      - TT
-     - 132.13
-     - 132.13
-     - 50.79
+     - 132.26
+     - 132.26
+     - 50.82
    * - scan_shift
      - not run
      - 
@@ -651,7 +649,7 @@ shift mode was not measured.
      - not measured
      - not measured
 
-Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
+Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
 
 .. end generated: power_modes
 
@@ -669,11 +667,11 @@ Source: second full pass (flow of commit 8b8c8c2), second full pass record in ru
      - total
      - share (%)
    * - clock network, buffers and inverters
-     - 2647
-     - 1.97
-     - 1.74
+     - 2609
+     - 1.95
+     - 1.75
      - 0.01
-     - 3.73
+     - 3.72
      - 2.8
    * - clock network, clock gates
      - 71
@@ -685,37 +683,37 @@ Source: second full pass (flow of commit 8b8c8c2), second full pass record in ru
    * - registers
      - 10727
      - 3.08
-     - 0.30
+     - 0.29
      - 0.03
      - 3.41
      - 2.6
    * - combinational logic
      - 27070
      - 0.65
-     - 1.03
+     - 1.04
      - 0.02
-     - 1.70
+     - 1.72
      - 1.3
    * - combinational, repair buffers and inverters
-     - 10055
-     - 0.32
-     - 1.46
+     - 10402
+     - 0.35
+     - 1.44
      - 0.01
-     - 1.79
+     - 1.80
      - 1.4
    * - combinational, hold buffers
-     - 2966
+     - 3524
      - 0.08
      - 0.05
      - 0.00
-     - 0.13
+     - 0.14
      - 0.1
    * - macros, Liberty
      - 20
      - 77.53
-     - 1.24
+     - 1.34
      - 2.58
-     - 81.34
+     - 81.44
      - 61.6
    * - macros, the specification's access power
      - 20
@@ -723,16 +721,16 @@ Source: second full pass (flow of commit 8b8c8c2), second full pass record in ru
      - 0.00
      - 0.00
      - 40.00
-     - 30.3
+     - 30.2
    * - total
-     - 53556
-     - 83.66
-     - 5.82
+     - 54423
+     - 83.68
+     - 5.93
      - 2.65
-     - 132.13
+     - 132.26
      - 100.0
 
-Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
+Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
 
 .. end generated: power_groups
 
@@ -752,26 +750,26 @@ Source: second full pass (flow of commit 8b8c8c2), second full pass record in ru
    * - ``fakeregfile_128x64``
      - 16
      - 4.31
-     - 0.05
+     - 0.06
      - 0.13
-     - 4.49
+     - 4.50
      - 2.0
    * - ``fakeram_256x64``
      - 2
      - 2.15
-     - 0.12
+     - 0.11
      - 0.13
-     - 2.40
+     - 2.39
      - 2.0
    * - ``fakeram7_64x256``
      - 2
      - 2.15
      - 0.06
      - 0.13
-     - 2.35
+     - 2.34
      - 2.0
 
-Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
+Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
 
 .. end generated: power_macros
 
@@ -788,31 +786,31 @@ Source: second full pass (flow of commit 8b8c8c2), second full pass record in ru
      - total
      - share of power (%)
    * - RVT
-     - 33626
-     - 62.8
+     - 33983
+     - 62.5
      - 0.00
-     - 2.24
+     - 2.26
      - 1.7
    * - LVT
-     - 17841
-     - 33.3
-     - 0.04
-     - 8.20
+     - 18275
+     - 33.6
+     - 0.05
+     - 8.16
      - 6.2
    * - SLVT
-     - 2069
+     - 2145
      - 3.9
      - 0.02
-     - 0.35
+     - 0.40
      - 0.3
    * - macros
      - 20
      - 
      - 2.58
-     - 81.34
+     - 81.44
      - 61.6
 
-Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
+Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
 
 .. end generated: power_flavors
 
@@ -894,7 +892,7 @@ not route on M1 to M7 over the block, while M8 and M9 are free.
      - 17
      - channels between macros
 
-Source: second full pass (flow of commit 8b8c8c2), second full pass record in runs/.
+Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
 
 .. end generated: keepouts
 
@@ -958,11 +956,11 @@ they are pessimistic by the block's insertion delay. The models take the
 clock pin as an ideal edge, about 15 ps faster than behind a BUFx4 at SS,
 and a long port net is a lumped capacitance. ``make handoff-check`` reads
 the views back and compares the models with the flat block within 25 ps.
-On the third full pass's database the ports agree, and every figure of the
-twelve models lies within 25 ps of the flat block except the setup of
-scan_in[3] and scan_in[4] at SS, 25.4 and 28.5 ps pessimistic in both modes
-(on the second pass, scan_in[4] alone at 30 ps, whose 36.6 fF port net
-reaches the input buffer far from the pin; a Liberty pin holds such a net
-only as a lumped capacitance). The comparison uses the same flat timing that
+The models are timed at the slews that the SDC's drivers give at each
+input, recorded in a first session per model, instead of from an ideal edge.
+On the closing run of the fourth full pass the ports agree and every figure
+of the twelve models lies within 25 ps of the flat block, the largest 18.5
+ps at the scan inputs' setup at SS (28.3 ps on the same route with models
+timed from ideal edges, in the release run). The comparison uses the same flat timing that
 the derate offsets come from, so it shows that the models are consistent
 with it, not that an independent extraction agrees.

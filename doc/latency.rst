@@ -56,12 +56,12 @@ Source of the figures
    * - generator
      - ``scripts/latency_doc.py``, on the logs of ``make latency``
    * - command
-     - ``make latency-doc GATE_NETLIST=build/flow/final/cdf_emulator.v GATE_BUILD=build/gate LATENCY_RUN='third full pass (flow of commit 10ac2b2), third full pass record in runs/'``
+     - ``make latency-doc GATE_NETLIST=build/flow/final/cdf_emulator.v GATE_BUILD=build/gate LATENCY_RUN='closing run of the fourth full pass (route of commit 990fb1a, ECO and final stages of the commit that carries its record), fourth full pass record in runs/'``
    * - checkout (RTL, testbench, cases)
-     - ``10ac2b2d5c2b86ce66851296607dd882dedb46d8``
+     - ``990fb1a71e567915a9f28ad233190b0bf35a5f99``
    * - netlist
-     - third full pass (flow of commit 10ac2b2), third full pass record in runs/, ``build/flow/final/cdf_emulator.v``
+     - closing run of the fourth full pass (route of commit 990fb1a, ECO and final stages of the commit that carries its record), fourth full pass record in runs/, ``build/flow/final/cdf_emulator.v``
    * - netlist sha256
-     - ``61bde95773548c6fb1abe942d76795534e9d4dd3b10b62c9476a6a7b1bac2d48``
+     - ``b7e92c4c18b4d0f6224da0fed4c8c1cbf4985c9bc42deaac1cced117d706fcdc``
    * - logs
      - ``build/gate/latency/rtl/workload.log``, ``build/gate/latency/netlist/workload.log``

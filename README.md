@@ -9,21 +9,20 @@ edge. A host on an AHB-Lite port loads the default tables and runs frames.
 It is a flat ASAP7 block at 800 MHz (SS), about 50,000 cells and 20 SRAM
 macros.
 
-![routed layout](runs/images/final_third_pass.png)
+![routed layout](runs/images/final_fourth_pass.png)
 
-The design is **not signed off**. The third full pass (runs/ third full pass
-record) took the frozen RTL to a routed GDS whose detailed route ended with
-no violation in the router's own count, after the host word's 768 flops left
-the band between the lane rows and the global router moved the longest
-buses to M6 over the rows. An ECO round of threshold-voltage swaps then met
-setup and hold in both modes at every corner. Its full sign-off run (commit
-10ac2b2, `runs/signoff.csv`) gives SIGNOFF FAIL with 24 checks passed: setup,
-hold and LVS shorts now pass, and fail only on pending rows that are left
-over and now removed. Open are 43 slew misses on three nets, 5 M2 shapes of
-the database missing from the GDS, and the kit deck's and the router
-checker's corner-spacing and V1-enclosure markers, whose cause is not yet
-known (`signoff/pending`). The project's own checks pass except the hand-off
-models' read-back at two scan inputs (25.4 and 28.5 ps against 25 ps).
+The closing run of the fourth full pass (runs/ fourth full pass record) gives
+**SIGNOFF PASS** for cdf_emulator in both modes, with every project check
+passing: setup +5.7 ps at SS, hold +3.3 ps at FF, no slew, capacitance or
+fanout miss, and the routing, DRC and LVS checks clean. Its stages up to the
+detailed route ran from a clean checkout of commit 990fb1a (the release run,
+which gave SIGNOFF FAIL on one hold path of -0.066 ps and on the hand-off
+abstracts of the previous pass); the ECO round, the final stage, the
+hand-off views and `make signoff --record` then ran from the commit that
+carries the fourth full pass record, with two fixes in the ECO round and the
+hand-off models. A clean-checkout `make signoff` of that commit has not been
+run yet, so release 1.0 is not yet made: it is that commit once its clean
+run gives the same verdict. Nothing is on the pending list.
 
 ## RTL freeze
 
@@ -35,44 +34,44 @@ test, named in its commit message and in runs/.
 
 ## Targets and measured results
 
-Layout figures come from the third full pass (runs/ third full pass
-record): the flow's final stage at SS with 5% OCV, 10% on the typical-only
-macros, the specified uncertainties, propagated clocks and OpenRCX
-parasitics, and the full sign-off run of commit 10ac2b2 recorded in
+Layout figures come from the closing run of the fourth full pass (runs/
+fourth full pass record): the flow's final stage at SS with 5% OCV, 10% on
+the typical-only macros, the specified uncertainties, propagated clocks and
+OpenRCX parasitics, and that run's `make signoff --record` in
 `runs/signoff.csv`. Runs are listed in [runs/](runs/runs.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput | 1 symbol per lane per cycle | 1.0 | sign-off's bench and `make latency` on RTL and on the final netlist, third full pass |
-| latency, accept to message | at most 10 core cycles | 9 on both lanes, smallest and largest, on RTL and on the final netlist; single-pass arrays also 9 at `COST_WIDTH` 8 and 12 | `make latency` and sign-off's bench, third full pass; `make bench-widths` |
-| core_clk setup, SS | slack >= 0 at 1.25 ns | +9.1 ps, met | full sign-off run, third full pass |
-| fabric_clk setup, SS | slack >= 0 at 2.5 ns | +285.9 ps | flow final stage, third full pass |
-| hold, SS and FF | slack >= 0 | +1.1 ps at FF, +26.0 ps at SS, met | full sign-off run, third full pass |
-| clock slew at TT | at most 60 ps | met (41.5 ps, clocks check) | full sign-off run, third full pass |
-| slew, capacitance, fanout | Liberty's limits | 43 slew misses at SS (worst 334 ps against 320 ps) on three nets, not met | full sign-off run, third full pass |
-| routing DRC, LVS | clean | 0 violations in the router's count and no LVS short; 16,158 V1 enclosure and 2,481 corner-spacing markers from the kit's deck, 8,174 corner-spacing markers from the router's checker and 5 M2 shapes missing from the GDS, not met | route stage and sign-off, third full pass |
-| global route | no overflow | 0, after 10 of the router's default extra iterations; busiest band cut 68% of its tracks | groute stage and `make route-demand`, third full pass |
-| SLVT share | at most 32% of cells | 3.9% (2,110 of 54,384) | floorplan check on the final database, third full pass |
-| utilization | 52% at the start | 51.8% at the start, 55.5% after routing (fill aside) | floorplan check and sign-off, third full pass |
-| outline | 3:1, west to east | core 306.18 x 102.06 um, die 310.50 x 106.38 um | floorplan stage |
-| cells | about 50,000 | 46,196 synthesized, 54,384 routed (taps, fill and decaps aside) | flow, third full pass |
-| scan | 8 chains, 7 on core_clk within 10% | 7 x 1,371 and 1 x 1,126 flops; every chain shifts on the final netlist | `make scan-sim`, third full pass |
-| bus plan | each group in its window, each bus on its layers | every group and bus passes; the west port has 70% of its wire on M6 in lane 1 | `make check-bus-plan` on the final database, third full pass |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | sign-off coverage check, third full pass |
-| mutants | 85% of 30, 70% of 20 | no survivor in the draw | sign-off mutants check, third full pass |
-| power, static drop | 3% per rail | 132.25 mW at TT, which counts every macro twice (`make power-breakdown`, second pass); drop 2.17% (15.2 mV) | full sign-off run, third full pass |
+| throughput | 1 symbol per lane per cycle | 1.0 | sign-off's bench and `make latency` on RTL and on the final netlist, closing run |
+| latency, accept to message | at most 10 core cycles | 9 on both lanes, smallest and largest, on RTL and on the final netlist; single-pass arrays also 9 at `COST_WIDTH` 8 and 12 | `make latency-doc` (doc/latency.rst) and sign-off's bench, closing run; `make bench-widths` |
+| core_clk setup, SS | slack >= 0 at 1.25 ns | +5.7 ps, met | sign-off, closing run |
+| fabric_clk setup, SS | slack >= 0 at 2.5 ns | +295.0 ps | flow final stage, closing run |
+| hold, SS and FF | slack >= 0 | +3.3 ps at FF, +19.4 ps at SS, met | sign-off and final stage, closing run |
+| clock slew at TT | at most 60 ps | met (clocks check, 16 of 16 items) | sign-off, closing run |
+| slew, capacitance, fanout | Liberty's limits | no miss at any corner | sign-off electrical check, closing run |
+| routing DRC, LVS | clean | 0 router violations after iteration 16; sign-off routing, drc and lvs checks pass | route stage, release run; sign-off, closing run |
+| global route | no overflow | 0 | groute stage, release run |
+| SLVT share | at most 32% of cells | 3.9% (2,145 of 54,403) | floorplan check on the final database, closing run |
+| utilization | 52% at the start | 51.8% at the start, 55.5% after placement | floorplan check, closing run |
+| outline | 3:1, west to east | core 306.18 x 102.06 um, die 310.50 x 106.38 um (33,031 um²) | floorplan stage; sign-off goals |
+| cells | about 50,000 | 46,176 synthesized (sign-off), 54,403 routed (taps, fill and decaps aside), 8,188 um² | flow and sign-off, closing run |
+| scan | 8 chains, 7 on core_clk within 10% | 7 x 1,371 and 1 x 1,126 flops; every chain shifts on the final netlist | `make scan-sim`, closing run |
+| bus plan | each group in its window, each bus on its layers | all 42 items pass; west port 59% and 71% on M6, cost port 63% and 68% on M2, M4 and M6 | `make check-bus-plan` on the final database, closing run |
+| coverage | 90% of lines and branches | passes (sign-off coverage check) | sign-off, closing run |
+| mutants | 85% of 30, 70% of 20 | passes (sign-off mutants check) | sign-off, closing run |
+| power, static drop | 3% per rail | 132.26 mW at TT, which counts every macro twice (`make power-breakdown`, closing run); drop within 3% (sign-off ir check) | sign-off, closing run |
 
 ## Hand-off views
 
 `make handoff` builds the GDS, a netlist for simulation and STA, one with
 every cell and supply for LVS, SPEF at SS, TT and FF, the SDC of each mode,
 the LEF abstract and, for each mode and corner, a late and an early Liberty
-model that carry the block's derates. The LEF and Liberty files in handoff/
-come from the third full pass, and sign-off's rebuilt check holds them to a
+model that carry the block's derates and are timed at the slews of the
+SDC's drivers. The LEF and Liberty files in handoff/ come from the closing
+run of the fourth full pass, and sign-off's rebuilt check holds them to a
 fresh build. `make handoff-check` reads the views back: the ports of the LEF
 and both netlists agree, and every model figure lies within 25 ps of the
-flat block except the setup of scan_in[3] and scan_in[4] at SS (25.4 and
-28.5 ps, see the integration notes). No release has been made.
+flat block (largest 18.5 ps, the scan inputs' setup at SS; closing run).
 
 ## Tools
 
