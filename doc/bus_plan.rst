@@ -611,8 +611,9 @@ the same.
 Status
 ------
 
-On the final database of the fourth full pass's closing run (fourth full
-pass record in runs/) every register group and every bus passes
+On the final database of the release 1.0 run, one ``make signoff`` on a
+clean checkout of commit 996fa3d (release 1.0 record in runs/), every
+register group and every bus passes
 (``make check-bus-plan``, 28 group items and 14 layer items). The west port
 has 59% (lane 0) and 71% (lane 1) of its wire on M6 against 50%, the cost
 port 63% and 68% on M2, M4 and M6 against 50%, and each station bus 93% or
@@ -629,9 +630,9 @@ Open points
 
 The placement stage holds each queue-head flop in the row in front of its
 own pin and each west port's buffer in the row of its pin (second and third
-full pass records); on the routed database of the closing run the cost port
+full pass records); on the routed database of the release 1.0 run the cost port
 and west port rules pass.
 
-In the closing run lane 0's credit flop stands at x 119.6 um and lane 1's
+In the release 1.0 run lane 0's credit flop stands at x 119.6 um and lane 1's
 at x 153.4 um, both inside the window; their routed setup slack at SS is
 809.9 and 703.2 ps (final stage).

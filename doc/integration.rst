@@ -12,10 +12,10 @@ grid and for routing across it.
 The measured tables below are written by ``scripts/integration_tables.py``
 (``make integration-tables``) from the final layout, its sign-off run, the
 scan chain report and the power breakdown. Each table names the run that made
-it. At present that is the closing run of the fourth full pass (fourth full
-pass record in runs/), whose sign-off run gave SIGNOFF PASS; a clean-checkout
-run of its commit is still to be made. Between the
-markers the generator rewrites the text, so edit the generator instead.
+it. At present that is the release 1.0 run, one ``make signoff`` on a clean
+checkout of commit 996fa3d (release 1.0 record in runs/), whose sign-off run
+gave SIGNOFF PASS. Between the markers the generator rewrites the text, so
+edit the generator instead.
 
 Pins and layers
 ---------------
@@ -82,7 +82,7 @@ rows, with ``core_clk`` alone at the centre of the edge.
      - x 106.38 to 115.02
      - ``core_rst_n``, ``scan_mode``, ``scan_enable``, ``scan_in[0:7]``, ``scan_out[0:7]``
 
-Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
+Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
 
 .. end generated: pins
 
@@ -306,7 +306,7 @@ endpoint's worst does not show.
      - 74.9
      - 57.0
 
-Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
+Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
 
 .. end generated: port_slack
 
@@ -371,7 +371,7 @@ the neighbours must take that difference out of their side of the budget.
      - 7
      - 125.0
 
-Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
+Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
 
 .. end generated: insertion
 
@@ -498,7 +498,7 @@ functional mode.
      - ``scan_in[7]``
      - ``scan_out[7]``
 
-Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
+Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
 
 .. end generated: chains
 
@@ -525,7 +525,7 @@ Source: closing run (flow of commit 990fb1a to the route, ECO and final stages a
      - 6777
      - 4.1
 
-Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
+Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
 
 .. end generated: shift
 
@@ -579,7 +579,7 @@ points, and the block's drop must then be checked again.
      - 306.56
      - 2.15 to 104.23
 
-Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
+Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
 
 .. end generated: straps
 
@@ -612,7 +612,7 @@ macro twice (see Power), so it is on the safe side.
      - 3
      - ``macro_clock_buffer_11`` at (156.438, 4.32)
 
-Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
+Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
 
 .. end generated: ir
 
@@ -649,7 +649,7 @@ shift mode was not measured.
      - not measured
      - not measured
 
-Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
+Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
 
 .. end generated: power_modes
 
@@ -730,7 +730,7 @@ Source: closing run (flow of commit 990fb1a to the route, ECO and final stages a
      - 132.26
      - 100.0
 
-Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
+Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
 
 .. end generated: power_groups
 
@@ -769,7 +769,7 @@ Source: closing run (flow of commit 990fb1a to the route, ECO and final stages a
      - 2.34
      - 2.0
 
-Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
+Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
 
 .. end generated: power_macros
 
@@ -810,7 +810,7 @@ Source: closing run (flow of commit 990fb1a to the route, ECO and final stages a
      - 81.44
      - 61.6
 
-Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
+Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
 
 .. end generated: power_flavors
 
@@ -856,7 +856,7 @@ puts the logic at 15 to 20 mW. That range is an estimate, not a run.
 
 For the chip's power budget we take the specification's 2 mW for each macro
 in place of the kit's view, which gives about 51 mW on this workload (40 mW
-of macros and 10.8 mW of logic in the second full pass) and 55 to 60 mW in sustained traffic
+of macros and 10.8 mW of logic in the release 1.0 run) and 55 to 60 mW in sustained traffic
 (estimate). The sign-off figure stays the basis of the static IR-drop check,
 where counting the macros twice errs on the safe side.
 
@@ -892,7 +892,7 @@ not route on M1 to M7 over the block, while M8 and M9 are free.
      - 17
      - channels between macros
 
-Source: closing run (flow of commit 990fb1a to the route, ECO and final stages and make signoff of the commit that carries the fourth full pass record), fourth full pass record in runs/.
+Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
 
 .. end generated: keepouts
 
@@ -958,9 +958,14 @@ and a long port net is a lumped capacitance. ``make handoff-check`` reads
 the views back and compares the models with the flat block within 25 ps.
 The models are timed at the slews that the SDC's drivers give at each
 input, recorded in a first session per model, instead of from an ideal edge.
-On the closing run of the fourth full pass the ports agree and every figure
-of the twelve models lies within 25 ps of the flat block, the largest 18.5
-ps at the scan inputs' setup at SS (28.3 ps on the same route with models
-timed from ideal edges, in the release run). The comparison uses the same flat timing that
-the derate offsets come from, so it shows that the models are consistent
-with it, not that an independent extraction agrees.
+On the release 1.0 run the ports agree and every figure of the twelve
+models lies within 25 ps of the flat block, the largest 18.5 ps at the scan
+inputs' setup at SS (28.3 ps on the same route with models timed from ideal
+edges, in the fourth full pass's first release run). ``make
+handoff-check-bad`` on the release 1.0 run's views shows the script failing
+on bad views: a LEF without the ``cost0_ready`` pin fails the port step, and
+a func SS model written with the driving cells puts 1,070 port and side
+figures out of tolerance that the good model keeps within it. The comparison
+uses the same flat timing that the derate offsets come from, so it shows
+that the models are consistent with it, not that an independent extraction
+agrees.

@@ -56,11 +56,11 @@ Source of the figures
    * - generator
      - ``scripts/latency_doc.py``, on the logs of ``make latency``
    * - command
-     - ``make latency-doc GATE_NETLIST=build/flow/final/cdf_emulator.v GATE_BUILD=build/gate LATENCY_RUN='closing run of the fourth full pass (route of commit 990fb1a, ECO and final stages of the commit that carries its record), fourth full pass record in runs/'``
+     - ``make latency-doc GATE_NETLIST=build/flow/final/cdf_emulator.v GATE_BUILD=build/gate LATENCY_RUN='release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/'``
    * - checkout (RTL, testbench, cases)
-     - ``990fb1a71e567915a9f28ad233190b0bf35a5f99``
+     - ``996fa3d282b219e600f3368c1fd8db718b846f0d``
    * - netlist
-     - closing run of the fourth full pass (route of commit 990fb1a, ECO and final stages of the commit that carries its record), fourth full pass record in runs/, ``build/flow/final/cdf_emulator.v``
+     - release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/, ``build/flow/final/cdf_emulator.v``
    * - netlist sha256
      - ``b7e92c4c18b4d0f6224da0fed4c8c1cbf4985c9bc42deaac1cced117d706fcdc``
    * - logs

@@ -450,9 +450,11 @@ specification's 2 mW on top of that, so its 132.81 mW for the first full
 pass counts the macros twice (make power-breakdown: logic 11.36 mW, macro
 views 81.45 mW, the specification's macros 40 mW). The logic is below the 20
 to 40 mW first estimated, because most registers sit behind clock gates and
-the workload's lanes carry symbols in under half of its cycles. With the
-specification's macro figure the block takes about 51 mW on the workload
-(estimate). The static drop allowed is 3% of the supply on each rail, as the
+the workload's lanes carry symbols in under half of its cycles. In the
+release 1.0 run sign-off gives 132.26 mW, which the breakdown splits into
+10.83 mW of logic, 81.44 mW of macro views and the specification's 40 mW.
+With the specification's macro figure the block takes about 51 mW on the
+workload (estimate). The static drop allowed is 3% of the supply on each rail, as the
 block's own share from the chip grid's feed points.
 
 The block's grid has M1 and M2 rails on the rows, straps on M5 (vertical)

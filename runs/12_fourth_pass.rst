@@ -172,7 +172,8 @@ final stage and the sign-off run from the commit that carries this record.
 A clean ``make signoff`` of that commit is still to be run; since the flow
 repeats exactly at a fixed thread count (global repair and the route of the
 release run reproduced the earlier figures), it is expected, not known, to
-give the same verdict.
+give the same verdict. That run was made later as the release 1.0 run
+(release 1.0 record) and gave SIGNOFF PASS with the same figures.
 
 .. image:: images/final_fourth_pass.png
 

@@ -272,3 +272,12 @@ until a run reaches routing.
      - 0 (router; sign-off routing, drc and lvs pass)
      - 54,403 without taps, fill and decaps; 8,188 um2
      - 12_fourth_pass
+   * - 35, release 1.0 run: clean checkout of commit 996fa3d, ``make signoff --record``; then ``signoff run --release``
+     - sign-off, SIGNOFF PASS (release bars too)
+     - +5.7
+     - 0.0
+     - +3.3
+     - 0
+     - 0 (router; sign-off routing, drc and lvs pass)
+     - 54,403 without taps, fill and decaps; 8,188 um2
+     - 13_release_1_0

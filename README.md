@@ -9,20 +9,18 @@ edge. A host on an AHB-Lite port loads the default tables and runs frames.
 It is a flat ASAP7 block at 800 MHz (SS), about 50,000 cells and 20 SRAM
 macros.
 
-![routed layout](runs/images/final_fourth_pass.png)
+![routed layout](runs/images/final_release_1_0.png)
 
-The closing run of the fourth full pass (runs/ fourth full pass record) gives
-**SIGNOFF PASS** for cdf_emulator in both modes, with every project check
-passing: setup +5.7 ps at SS, hold +3.3 ps at FF, no slew, capacitance or
-fanout miss, and the routing, DRC and LVS checks clean. Its stages up to the
-detailed route ran from a clean checkout of commit 990fb1a (the release run,
-which gave SIGNOFF FAIL on one hold path of -0.066 ps and on the hand-off
-abstracts of the previous pass); the ECO round, the final stage, the
-hand-off views and `make signoff --record` then ran from the commit that
-carries the fourth full pass record, with two fixes in the ECO round and the
-hand-off models. A clean-checkout `make signoff` of that commit has not been
-run yet, so release 1.0 is not yet made: it is that commit once its clean
-run gives the same verdict. Nothing is on the pending list.
+**Release 1.0 is commit 996fa3d.** One `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of that commit (the release 1.0 run, runs/ release 1.0
+record) gives **SIGNOFF PASS** for cdf_emulator in both modes, with every
+project check passing: setup +5.7 ps at SS, hold +3.3 ps at FF, no slew,
+capacitance or fanout miss, and the routing, DRC and LVS checks clean.
+`signoff run --release` on that build, with nothing pending, also gives
+SIGNOFF PASS. Nothing is on the pending list, and no target below is open.
+The figures below, the integration notes, the bus plan's status and the
+latency report come from that run; commits after 996fa3d change only
+documents and run records.
 
 ## RTL freeze
 
@@ -34,32 +32,54 @@ test, named in its commit message and in runs/.
 
 ## Targets and measured results
 
-Layout figures come from the closing run of the fourth full pass (runs/
-fourth full pass record): the flow's final stage at SS with 5% OCV, 10% on
-the typical-only macros, the specified uncertainties, propagated clocks and
-OpenRCX parasitics, and that run's `make signoff --record` in
+Layout figures come from the release 1.0 run (runs/ release 1.0 record),
+a clean checkout of commit 996fa3d: the flow's final stage at SS with 5%
+OCV, 10% on the typical-only macros, the specified uncertainties, propagated
+clocks and OpenRCX parasitics, and that run's `make signoff --record` in
 `runs/signoff.csv`. Runs are listed in [runs/](runs/runs.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput | 1 symbol per lane per cycle | 1.0 | sign-off's bench and `make latency` on RTL and on the final netlist, closing run |
-| latency, accept to message | at most 10 core cycles | 9 on both lanes, smallest and largest, on RTL and on the final netlist; single-pass arrays also 9 at `COST_WIDTH` 8 and 12 | `make latency-doc` (doc/latency.rst) and sign-off's bench, closing run; `make bench-widths` |
-| core_clk setup, SS | slack >= 0 at 1.25 ns | +5.7 ps, met | sign-off, closing run |
-| fabric_clk setup, SS | slack >= 0 at 2.5 ns | +295.0 ps | flow final stage, closing run |
-| hold, SS and FF | slack >= 0 | +3.3 ps at FF, +19.4 ps at SS, met | sign-off and final stage, closing run |
-| clock slew at TT | at most 60 ps | met (clocks check, 16 of 16 items) | sign-off, closing run |
-| slew, capacitance, fanout | Liberty's limits | no miss at any corner | sign-off electrical check, closing run |
-| routing DRC, LVS | clean | 0 router violations after iteration 16; sign-off routing, drc and lvs checks pass | route stage, release run; sign-off, closing run |
-| global route | no overflow | 0 | groute stage, release run |
-| SLVT share | at most 32% of cells | 3.9% (2,145 of 54,403) | floorplan check on the final database, closing run |
-| utilization | 52% at the start | 51.8% at the start, 55.5% after placement | floorplan check, closing run |
+| throughput | 1 symbol per lane per cycle | 1.0 | sign-off's bench and `make latency` on RTL and on the final netlist, release 1.0 run |
+| latency, accept to message | at most 10 core cycles | 9 on both lanes, smallest and largest, on RTL and on the final netlist; single-pass arrays also 9 at `COST_WIDTH` 8 and 12 | `make latency-doc` (doc/latency.rst) and sign-off's bench, release 1.0 run; `make bench-widths` |
+| core_clk setup, SS | slack >= 0 at 1.25 ns | +5.7 ps, met | sign-off, release 1.0 run |
+| fabric_clk setup, SS | slack >= 0 at 2.5 ns | +295.0 ps | flow final stage, release 1.0 run |
+| hold, SS and FF | slack >= 0 | +3.3 ps at FF, +19.4 ps at SS, met | sign-off and final stage, release 1.0 run |
+| clock slew at TT | at most 60 ps | met (clocks check, 16 of 16 items) | sign-off, release 1.0 run |
+| slew, capacitance, fanout | Liberty's limits | no miss at any corner | sign-off electrical check, release 1.0 run |
+| routing DRC, LVS | clean | 0 router violations after iteration 16; sign-off routing, drc and lvs checks pass | route stage and sign-off, release 1.0 run |
+| global route | no overflow | 0 | groute stage, release 1.0 run |
+| SLVT share | at most 32% of cells | 3.9% (2,145 of 54,403) | floorplan check on the final database, release 1.0 run |
+| utilization | 52% at the start | 51.8% at the start, 55.5% after placement | floorplan check, release 1.0 run |
 | outline | 3:1, west to east | core 306.18 x 102.06 um, die 310.50 x 106.38 um (33,031 um²) | floorplan stage; sign-off goals |
-| cells | about 50,000 | 46,176 synthesized (sign-off), 54,403 routed (taps, fill and decaps aside), 8,188 um² | flow and sign-off, closing run |
-| scan | 8 chains, 7 on core_clk within 10% | 7 x 1,371 and 1 x 1,126 flops; every chain shifts on the final netlist | `make scan-sim`, closing run |
-| bus plan | each group in its window, each bus on its layers | all 42 items pass; west port 59% and 71% on M6, cost port 63% and 68% on M2, M4 and M6 | `make check-bus-plan` on the final database, closing run |
-| coverage | 90% of lines and branches | passes (sign-off coverage check) | sign-off, closing run |
-| mutants | 85% of 30, 70% of 20 | passes (sign-off mutants check) | sign-off, closing run |
-| power, static drop | 3% per rail | 132.26 mW at TT, which counts every macro twice (`make power-breakdown`, closing run); drop within 3% (sign-off ir check) | sign-off, closing run |
+| cells | about 50,000 | 46,176 synthesized (sign-off), 54,403 routed (taps, fill and decaps aside), 8,188 um² | flow and sign-off, release 1.0 run |
+| scan | 8 chains, 7 on core_clk within 10% | 7 x 1,371 and 1 x 1,126 flops; every chain shifts on the final netlist | `make scan-sim`, release 1.0 run |
+| bus plan | each group in its window, each bus on its layers | all 42 items pass; west port 59% and 71% on M6, cost port 63% and 68% on M2, M4 and M6 | `make check-bus-plan` on the final database, release 1.0 run |
+| coverage | 90% of lines and branches | passes (sign-off coverage check) | sign-off, release 1.0 run |
+| mutants | 85% of 30, 70% of 20 | passes (sign-off mutants check) | sign-off, release 1.0 run |
+| power, static drop | 3% per rail | 132.26 mW at TT, which counts every macro twice (`make power-breakdown`, release 1.0 run); drop within 3% (sign-off ir check) | sign-off, release 1.0 run |
+
+## Limits of these results
+
+Every target above is met in the release 1.0 run. What those figures do not
+show:
+
+- Timing and power through the twenty macros rest on the kit's typical-only
+  macro views, derated by 10% at every corner; those figures are estimates
+  (integration notes, section Estimates).
+- Sign-off's 132.26 mW counts every macro twice, once in the kit's view and
+  once at the specification's 2 mW; the chip budget of about 51 mW on the
+  workload is an estimate from the power breakdown, not a run. Power in the
+  scan shift mode was not measured.
+- The margins are small: setup +5.7 ps at SS, hold +3.3 ps at FF.
+- The hand-off models agree with the flat block's own timing, from which
+  their derate offsets come, not with an independent extraction.
+- The scan shift simulation runs without delays: it shows each chain's
+  connections, order, length and parity, and shift timing rests on static
+  timing in the scan_shift mode; capture is not simulated (verification
+  notes, section What is not covered).
+- The three bus stations stand within 25 um of the second cost stage and
+  carry the message almost no distance (bus plan, section The stations).
 
 ## Hand-off views
 
@@ -67,11 +87,14 @@ OpenRCX parasitics, and that run's `make signoff --record` in
 every cell and supply for LVS, SPEF at SS, TT and FF, the SDC of each mode,
 the LEF abstract and, for each mode and corner, a late and an early Liberty
 model that carry the block's derates and are timed at the slews of the
-SDC's drivers. The LEF and Liberty files in handoff/ come from the closing
-run of the fourth full pass, and sign-off's rebuilt check holds them to a
-fresh build. `make handoff-check` reads the views back: the ports of the LEF
-and both netlists agree, and every model figure lies within 25 ps of the
-flat block (largest 18.5 ps, the scan inputs' setup at SS; closing run).
+SDC's drivers. The LEF and Liberty files in handoff/ were taken from the
+closing run of the fourth full pass; in the release 1.0 run sign-off's
+rebuilt check found them equal to the views that run built (13 of 13).
+`make handoff-check` reads the views back: the ports of the LEF and both
+netlists agree, and every model figure lies within 25 ps of the flat block
+(largest 18.5 ps, the scan inputs' setup at SS; release 1.0 run). `make
+handoff-check-bad` shows the read-back failing on a LEF with a pin removed
+and on a model written with driving cells (release 1.0 run).
 
 ## Tools
 
