@@ -11,7 +11,7 @@ macros.
 
 ![routed layout](runs/images/final_release_1_0.png)
 
-**Release 1.0 is commit 996fa3d.** One `make signoff SIGNOFF_ARGS=--record`
+**Release 1.0 is commit 996fa3d** (tag v1.0). One `make signoff SIGNOFF_ARGS=--record`
 on a clean checkout of that commit (the release 1.0 run, runs/ release 1.0
 record) gives **SIGNOFF PASS** for cdf_emulator in both modes, with every
 project check passing: setup +5.7 ps at SS, hold +3.3 ps at FF, no slew,
