@@ -43,9 +43,6 @@ lanes and the host.
    * - ``cost_generator``
      - lane
      - two stages, gaps and normalisation, then the log2 table
-   * - ``bus_station``
-     - lane
-     - three register stations carrying the 204-bit message east
    * - ``cost_queue``
      - lane
      - output FIFO whose head drives the port, and the credit return
@@ -104,15 +101,22 @@ register is put in the floorplan below.
    * - 4
      - second cost stage (log2 table, sixteen costs)
      - east of the macro row (x 193 and beyond)
-   * - 5, 6, 7
-     - bus stations
-     - along the lane's band in the east half
-   * - 8
+   * - 5
      - cost queue head, drives ``cost*_valid`` and ``cost*_data``
      - east edge, in front of the lane's pins
-   * - 9
+   * - 6
      - message transferred
      - port
+
+The second cost stage drives the queue directly. Release 1.0 had three bus
+stations between them (edges 5 to 7), chosen before any placement. On its
+floorplan they carried the message 4 to 8 um each, and the whole way from
+the second cost stage to the queue head was 69 um (lane 0) and 81 um (lane
+1) for a mean bit, against about 1,400 um of buffered wire in one cycle (Bus
+plan of cdf_emulator, sections Wire budget and The stations, and runs/
+release 1.0 record). They held 3 x 204 flops a lane, and the three queue
+entries that covered their part of the credit round trip held as many
+again, so release 1.1 takes both out (see Budgets).
 
 Forwarding
 ~~~~~~~~~~
@@ -142,9 +146,9 @@ stays high (see Budgets).
 
 With ``COST_WIDTH`` below 16, a symbol on a sixteen-symbol array is wider
 than the generator and takes two passes, the intake inserts one bubble
-behind it, and its
-message leaves a cycle later. Forwarding counts the bubble as a pipeline
-slot. At the planned ``COST_WIDTH`` of 16 this never happens.
+behind it, and its message leaves a cycle later (edge 7). Forwarding counts
+the bubble as a pipeline slot. At the planned ``COST_WIDTH`` of 16 this
+never happens.
 
 Memories
 --------
@@ -276,8 +280,9 @@ them flip-flops, near 7,500 um² with scan. The macros take 9,011 um²
   rounded to 309 x 103 um (51.9%).
 
 The outline is fixed at RTL freeze from the synthesized cell area, and the
-figure then used is recorded in runs/. The floorplan stage derives it from
-each synthesis. The first synthesis of the full RTL gave 47,100 cells at
+figure then used is recorded in runs/. The floorplan stage takes the fixed
+core and die sizes below and reports the starting utilization of each
+netlist in them. The first synthesis of the full RTL gave 47,100 cells at
 ``COST_WIDTH`` = 16, so the generator keeps its planned width, the nearest
 to 50,000 in the accepted range. With the RTL of the trial netlist it gives
 6,390 um² of cells, 782 um² more for the scan flops and the macros' 9,011
@@ -295,6 +300,14 @@ utilization and 3:1, a core of 306.18 x 102.06 um (31,249 um²) in a die of
 310.50 x 106.38 um (33,031 um²). A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit message and in
 runs/.
+
+Release 1.1 removes the bus stations and three queue entries a lane (see
+Lane pipeline), about 2,450 flops. The outline, the pins and the M7 straps
+stay those of release 1.0, so that a chip that placed 1.0 takes 1.1 in the
+same place, and the band between the macro rows keeps its height. The
+starting utilization falls to about 48% (the floorplan stage reports the
+figure for each netlist), and the floorplan check holds the placed design to
+the fixed outline.
 
 Macros
 ~~~~~~
@@ -365,12 +378,59 @@ Logic regions
 * Centre band (between the two store rows): each lane's ``context_adapt``
   and first cost stage sit between its row and the centre line, lane 0 to
   the north, beside the macro pins.
-* East region (x 193 to 308): the second cost stages, the bus stations, and
-  the cost queues, whose heads the placement stage holds at the east edge in
-  front of their pins.
+* East region (x 193 to 308): the second cost stages and the cost queues,
+  whose heads the placement stage holds at the east edge in front of their
+  pins.
 
 Lane 0 runs in the north half and lane 1 in the south half throughout, so
-each lane's bus stays in its own band.
+each lane's bus stays in its own band. The Bus plan of cdf_emulator places
+each lane's register groups in these x windows (um, core from 2.2 to
+308.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 20 40
+
+   * - group
+     - edge
+     - x window
+     - reason
+   * - intake register
+     - 0
+     - 63.6 to 75.6
+     - box in front of the west pins
+   * - read, update and write-stage registers
+     - 1 to 3
+     - 90.6 to 255
+     - fed by the macro pin channels, read path reach
+   * - cost stage 1
+     - 3
+     - 192.8 to 308.4
+     - east region
+   * - cost stage 2
+     - 4
+     - 192.8 to 308.4
+     - east region
+   * - queue entries
+     - 5 or later
+     - 230 to 308.4
+     - beside the queue head
+   * - queue head
+     - 5
+     - 296.3 to 308.4
+     - box in front of the east pins
+   * - credit flop
+     - 6
+     - 63.6 to 308.4
+     - the whole lane
+   * - credit counter and ready register
+     - 7
+     - 63.6 to 75.6
+     - box in front of the west pins
+
+The buses between them are the west port (M6), the second cost stage to the
+queue (M2 to M5, at most about 116 um), the cost port (M2, M4 and M6) and
+the credit return (M2 to M6, at most 245 um).
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -422,7 +482,7 @@ read again, so port budgets are taken against the propagated clock.
 only the slave, its registers and the bridge's fabric half.
 
 Clock gates (the ``clock_gate`` wrapper around ICGx1) gate every register
-group that has an enable: stations, queue entries, update and write-stage
+group that has an enable: queue entries, update and write-stage
 registers, the holding and reply registers, staging and the host registers.
 Their test enable is ``scan_enable``.
 
@@ -497,28 +557,84 @@ Core cycle
      - about 250
 
 The read path is the longest in the lane and leaves about 80 ps. The update
-loop leaves about half a cycle. Because a buffered wire crosses the whole
-block in about a fifth of a cycle, the stations are set by the placed timing
-of each bus, not by distance alone.
+loop leaves about half a cycle. A buffered wire crosses the whole block in
+about a fifth of a cycle, so no bus of this floorplan needs a station of its
+own. The longest one, from the second cost stage to the queue head, is under
+120 um (about 100 ps) wherever both stand in the east region.
 
 Latency
 ~~~~~~~
 
-The pipeline above uses 9 of the 10 cycles allowed from acceptance to the
-message's transfer. An extra station, if the placed buses need one, is paid
-for by merging the two cost stages, so the latency stays at 9.
+The message is offered from the cycle after edge 5 and transferred at edge
+6, so a symbol on a single-pass array takes 6 cycles with ``cost*_ready``
+high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - step
+     - edges
+     - release 1.0
+     - release 1.1
+   * - intake to update register (read, select, update)
+     - 0 to 2
+     - 2
+     - 2
+   * - two cost stages
+     - 2 to 4
+     - 2
+     - 2
+   * - bus stations
+     -
+     - 3
+     - 0
+   * - queue head load
+     - 4 to 5
+     - 1
+     - 1
+   * - transfer
+     - 5 to 6
+     - 1
+     - 1
+   * - accept to transfer
+     -
+     - 9
+     - 6
+
+This leaves 4 of the 10 cycles allowed. A station that a later floorplan
+needs costs one cycle of latency and one queue entry, with no change
+elsewhere.
+
+A symbol on a sixteen-symbol array with ``COST_WIDTH`` below 16 spends one
+more cycle in the generator, so its message is loaded at edge 6 and
+transferred at edge 7 (7 cycles, 10 in release 1.0). The specification's
+bound covers single-pass arrays only.
 
 Queue depth
 ~~~~~~~~~~~
 
 A credit is taken at acceptance (edge 0). The message is loaded into the
-queue head at edge 8 and leaves at edge 9, which also sets the credit flop
+queue head at edge 5 and leaves at edge 6, which also sets the credit flop
 beside the queue. The unregistered return wire reaches the credit counter,
 and the registered ready is formed from the counter's next value, so ready
-is high again after edge 10 and the credit is spent at edge 11. A credit
-is thus out for 11 cycles, so 11 entries sustain one symbol a cycle. Each
-return station adds one edge and one entry. The return wire crosses the
-block in about 250 ps, so none is planned.
+is high again after edge 7 and the credit is spent at edge 8. A credit is
+thus out for 8 cycles, so 8 entries (the head and seven stored messages)
+sustain one symbol a cycle. Each return station would add one edge and one
+entry. The return wire crosses the block in about 250 ps, so none is
+planned.
+
+A two-pass symbol holds its credit for 9 cycles, but the intake leaves the
+cycle behind it empty. When a symbol is offered at edge t, the credits out
+belong to single-pass symbols accepted at edges t-7 to t-1 and two-pass
+symbols accepted at t-8 to t-1. If a two-pass symbol was accepted at t-8,
+edge t-7 was its bubble, so at most 7 credits are out and the symbol is
+taken. Eight entries therefore sustain the intake's full rate for any mix of
+arrays at every ``COST_WIDTH`` from 8 to 16.
+
+With ``cost*_ready`` low, each lane takes 8 symbols (7 in the queue storage,
+1 in the head once the pipeline drains) and then holds ``sym*_ready`` low.
+Release 1.0 took 11.
 
 Ports
 ~~~~~
