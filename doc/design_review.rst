@@ -152,3 +152,63 @@ the interface specification.
      - ``ahb_hreadyout`` is held low until the fabric logic leaves reset,
        and the interconnect holds ``ahb_hready`` low with it.
      - ``+test=reset_fabric``
+
+Review of the release 1.1 pipeline
+----------------------------------
+
+Removing the bus stations was reviewed from the requirements and the changed
+plan alone, before the RTL changed. The latency (6, two-pass 7), the credit
+round trip and queue depth (8), the stall and release of ``cost*_ready``, a
+core reset with the queue full, two-pass mixes at ``COST_WIDTH`` 8 and 12 and
+forwarding across the bubble were worked edge by edge and held. The three
+faults below are in the plan's figures and placement rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - The lane pipeline table and the centre band put the first cost stage
+       west of x 193, while the bus plan's window for it is the east region.
+       A flop at x 180 fails the bus plan check, and one at x 250 breaks the
+       plan's region.
+     - minor
+     - The plan puts the first cost stage in the east region, as the bus
+       plan does and as release 1.0 placed it.
+     - ``make check-bus-plan`` at placement in CI and on the final database
+   * - T2
+     - With 2,448 fewer core flops the core chains hold about 1,050 flops,
+       not the 1,400 stated, and the fabric chain (about 1,130) becomes the
+       longest, so it sets the shift length.
+     - minor
+     - The plan gives both releases' chain lengths and names the fabric
+       chain as the longest.
+     - floorplan and scan check (chains), ``make scan-sim`` on the final
+       netlist
+   * - T3
+     - The 1.1 netlist in the frozen outline starts at about 48.9%, below
+       the 52% target, and the floorplan check no longer compares the
+       figure with 52%.
+     - minor
+     - The outline is the one that 52% fixed at the RTL freeze, and it stays
+       so that a chip that placed 1.0 takes 1.1 in the same place. The
+       check holds the outline to the freeze's figures and the netlist to at
+       most 52% in it, and the README reports the 1.1 figure beside the
+       freeze's 52% instead of listing a miss.
+     - floorplan and scan check at placement in CI
+   * - T4
+     - After a core reset with the queue full, the credit counter must
+       return to the new depth. A counter that kept release 1.0's 11 would
+       let the lane take 11 symbols against 8 entries while ``cost*_ready``
+       is low, and the queue would overflow.
+     - minor (no fault in the plan, a test was missing)
+     - The counter's reset value is the queue depth, one parameter in the
+       lane.
+     - lane unit bench: with ``cost*_ready`` low the lane takes exactly 8
+       symbols, after reset and again after the queue drains
+       (``make lane-unit``), and the queue's overflow assertion

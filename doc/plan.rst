@@ -95,9 +95,11 @@ register is put in the floorplan below.
      - update register: read select, forward select, AV1 update, new count
      - beside the macro pins, between the row and the centre line
    * - 3
-     - macro write of the update, write-stage copy, first cost stage
-       (gaps, clamp, leading one, normalisation)
-     - between the row and the centre line, toward its east end
+     - macro write of the update and write-stage copy
+     - between the row and the centre line
+   * - 3
+     - first cost stage (gaps, clamp, leading one, normalisation)
+     - east of the macro row (x 193 and beyond)
    * - 4
      - second cost stage (log2 table, sixteen costs)
      - east of the macro row (x 193 and beyond)
@@ -376,11 +378,12 @@ Logic regions
   and holds them through global placement, since the placer left to itself
   put them 180 um from their pins, beside the read logic.
 * Centre band (between the two store rows): each lane's ``context_adapt``
-  and first cost stage sit between its row and the centre line, lane 0 to
-  the north, beside the macro pins.
-* East region (x 193 to 308): the second cost stages and the cost queues,
-  whose heads the placement stage holds at the east edge in front of their
-  pins.
+  sits between its row and the centre line, lane 0 to the north, beside the
+  macro pins.
+* East region (x 193 to 308): both cost stages and the cost queues, the
+  queue heads held at the east edge in front of their pins. The first cost
+  stage stands here rather than in the band, which keeps its gap, clamp and
+  normalisation logic out of the band's busiest routing.
 
 Lane 0 runs in the north half and lane 1 in the south half throughout, so
 each lane's bus stays in its own band. The Bus plan of cdf_emulator places
@@ -491,11 +494,12 @@ Scan
 
 Full scan uses 8 chains, each within one clock domain, stitched by location
 after placement. Seven chains are on ``core_clk`` and balanced within 10% of
-each other (about 1,400 flip-flops each). The eighth holds the
-``fabric_clk`` flip-flops. The register map alone puts about 1,150 of them
-in the fabric domain (staging, holding register, READ_DATA and COUNTER,
-256 bits each), so the fabric chain is of the same order as a core chain
-but is not held to the 10% balance. No chain ends on a synchronizer's first
+each other (1,371 flip-flops each in release 1.0, about 1,020 in release
+1.1). The eighth holds the ``fabric_clk`` flip-flops. The register map
+alone puts about 1,150 of them in the fabric domain (staging, holding
+register, READ_DATA and COUNTER, 256 bits each), so the fabric chain is not
+held to the 10% balance. In release 1.1 it is the longest chain, so it sets
+the shift length (about 1,130 shifts, 11.3 us a load at 10 ns). No chain ends on a synchronizer's first
 stage. ``scan_mode`` bypasses the reset synchronizers, and in ``scan_shift``
 mode both clocks run at 10 ns.
 
