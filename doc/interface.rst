@@ -547,8 +547,8 @@ Latency
 
 Latency is counted in ``core_clk`` edges from a symbol's acceptance edge
 (edge 0) to the edge at which its message is transferred. With
-``cost*_ready`` high, every message is offered from the cycle after edge 8
-and transferred at edge 9.
+``cost*_ready`` high, every message is offered from the cycle after edge 5
+and transferred at edge 6.
 
 .. list-table::
    :header-rows: 1
@@ -566,16 +566,15 @@ and transferred at edge 9.
      - the update is written to the memory, first cost stage
    * - 4
      - second cost stage (costs complete)
-   * - 5 to 7
-     - bus stations toward the east edge
-   * - 8
+   * - 5
      - cost queue head, ``cost*_valid`` high after this edge
-   * - 9
+   * - 6
      - message transferred
 
 The latency of every symbol on a single-pass array is at most 10 when
 ``cost*_ready`` has been high since the message could first be offered. The
-design gives 9. A tile's first symbol is only accepted once its lane is
+design gives 6 (9 in release 1.0, whose three bus stations took edges 5 to
+7). A tile's first symbol is only accepted once its lane is
 loaded, so the bound holds for it too. Time spent waiting with ready low is
 not latency.
 
@@ -589,15 +588,15 @@ the reload (at least 256 cycles, more when another job is running).
 
 A lane never holds more accepted symbols whose messages have not been
 transferred than its cost queue's depth, which equals the credit round trip
-(11, and one more for each return station that the placed design needs).
+(8, 11 in release 1.0).
 When ``cost*_ready`` is low, symbols are
 still accepted until the queue's credits are used, and no message is lost or
 reordered.
 
 With ``COST_WIDTH`` below 16, a symbol on a sixteen-symbol array (index 512
 to 639) takes two passes, whatever its alphabet size. Ready is then low in
-the cycle after its acceptance, and its message is transferred at edge 10.
-The latency bound covers single-pass symbols only.
+the cycle after its acceptance, and its message is transferred at edge 7
+(edge 10 in release 1.0). The latency bound covers single-pass symbols only.
 
 Registers
 ---------
