@@ -12,7 +12,6 @@
     "rtl/context_store.sv",
     "rtl/context_adapt.sv",
     "rtl/cost_generator.sv",
-    "rtl/bus_station.sv",
     "rtl/cost_queue.sv",
     "rtl/cdf_lane.sv",
     "rtl/saved_context_store.sv",

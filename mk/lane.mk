@@ -1,7 +1,7 @@
 # Lane unit testbench: Verilator with assertions, both cost generator widths, three seeds each
 LANE_BUILD := $(BUILD)/lane
 LANE_RTL := rtl/cdf_pkg.sv rtl/clock_gate.sv rtl/regfile_128x64.sv rtl/symbol_intake.sv rtl/context_store.sv \
-            rtl/context_adapt.sv rtl/cost_generator.sv rtl/bus_station.sv rtl/cost_queue.sv rtl/cdf_lane.sv
+            rtl/context_adapt.sv rtl/cost_generator.sv rtl/cost_queue.sv rtl/cdf_lane.sv
 LANE_MODELS := tb/models/fakeregfile_128x64.sv \
                $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 LANE_WIDTHS := 16 8

@@ -1,4 +1,4 @@
-// One tile lane: intake, context store, adaptation, cost generator, bus stations and cost queue
+// One tile lane: intake, context store, adaptation, cost generator and cost queue
 // The lane opens on open_lane, accepts one symbol a cycle while it has credits, and closes or asks for
 // a reload at the tile end that it accepts. Every accepted symbol leaves exactly one cost message.
 module cdf_lane
@@ -46,10 +46,10 @@ module cdf_lane
 );
 
   // Credit round trip, counted in edges after a symbol is accepted at edge 0: the queue head loads at
-  // edge 8, the pop at edge 9 sets the credit flop beside the queue, the unregistered return wire
-  // reaches the counter and the registered ready at edge 10, and the credit is spent again at edge 11.
-  // Eleven entries therefore sustain one symbol a cycle with cost ready held high.
-  localparam int QueueDepth = 11;
+  // edge 5, the pop at edge 6 sets the credit flop beside the queue, the unregistered return wire
+  // reaches the counter and the registered ready at edge 7, and the credit is spent again at edge 8.
+  // Eight entries therefore sustain one symbol a cycle with cost ready held high.
+  localparam int QueueDepth = 8;
 
   // lane state
   typedef enum logic [1:0] {
@@ -209,9 +209,9 @@ module cdf_lane
 
   assign lane_empty = !intake_valid && !adapt_busy;
 
-  // cost generator and stations
-  logic                   station_valid [4];
-  logic [MessageBits-1:0] station_data [4];
+  // cost generator
+  logic                   message_valid;
+  logic [MessageBits-1:0] message_data;
 
   cost_generator #(
     .COST_WIDTH (COST_WIDTH)
@@ -226,23 +226,9 @@ module cdf_lane
     .update_live   (update_live),
     .update_end    (update_end),
     .update_probs  (update_probs),
-    .message_valid (station_valid[0]),
-    .message_data  (station_data[0])
+    .message_valid (message_valid),
+    .message_data  (message_data)
   );
-
-  for (genvar i = 1; i < 4; i++) begin : g_station
-    bus_station #(
-      .WIDTH (MessageBits)
-    ) u_station (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .scan_enable (scan_enable),
-      .in_valid    (station_valid[i-1]),
-      .in_data     (station_data[i-1]),
-      .out_valid   (station_valid[i]),
-      .out_data    (station_data[i])
-    );
-  end
 
   // output queue
   cost_queue #(
@@ -253,8 +239,8 @@ module cdf_lane
     .rst_n         (rst_n),
     .port_enable   (port_enable),
     .scan_enable   (scan_enable),
-    .in_valid      (station_valid[3]),
-    .in_data       (station_data[3]),
+    .in_valid      (message_valid),
+    .in_data       (message_data),
     .cost_valid    (cost_valid),
     .cost_data     (cost_data),
     .cost_ready    (cost_ready),

@@ -1,6 +1,6 @@
 // Cost message queue: head register on the port, storage behind it, a credit back on each pop
 module cost_queue #(
-  parameter int DEPTH = 11,
+  parameter int DEPTH = 8,
   parameter int WIDTH = 204
 ) (
   input  logic             clk,

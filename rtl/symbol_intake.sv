@@ -6,7 +6,7 @@ module symbol_intake
   import cdf_pkg::*;
 #(
   parameter int COST_WIDTH = 16,
-  parameter int CREDITS = 11
+  parameter int CREDITS = 8
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

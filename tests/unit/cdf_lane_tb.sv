@@ -6,7 +6,8 @@ module cdf_lane_tb;
 
   parameter int COST_WIDTH = 16;
 
-  localparam int Latency = 9;
+  localparam int Latency = 6;
+  localparam int QueueDepth = 8;
 
   // clock and reset
   logic clk = 1'b0;
@@ -336,6 +337,23 @@ module cdf_lane_tb;
     end
   endtask
 
+  // With cost ready held low the lane must take exactly one symbol for each queue entry.
+  task automatic stalled_accepts(input string when);
+    int accepted_before;
+    accepted_before = accepted_count;
+    ready_percent = 0;
+    for (int n = 0; n < 2 * QueueDepth; n++) begin
+      offers.push_back(make_symbol(1'b0));
+      offers[offers.size() - 1][TileEndBit] = 1'b0;
+    end
+    repeat (4 * QueueDepth) bench_cycle();
+    if (accepted_count - accepted_before != QueueDepth) begin
+      $error("%s: %0d symbols taken with cost ready low, queue depth %0d", when, accepted_count - accepted_before, QueueDepth);
+      errors++;
+    end
+    ready_percent = 100;
+  endtask
+
   // symbol stream with many same-array runs at distance 1, 2 and 3
   int arrays_alphabet [ArrayCount];
   int recent [3];
@@ -608,6 +626,12 @@ module cdf_lane_tb;
     drain();
     $display("FIGURE lane_symbols_per_cycle %0.3f", real'(sustained_accepts) / real'(sustained_cycles));
 
+    // queue depth with the queue drained, then every stalled message in order
+    strict_latency = 1'b0;
+    stalled_accepts("drained queue");
+    drain();
+    strict_latency = 1'b1;
+
     // one four-symbol array coded with one symbol until its gaps saturate
     for (int n = 0; n < 800; n++) begin
       logic [SymbolBits-1:0] word;
@@ -735,6 +759,33 @@ module cdf_lane_tb;
       $error("lane not idle in reset");
       errors++;
     end
+
+    // After the reset the credits are the queue depth again. Messages lost in the reset and the
+    // contexts that their updates left are not checked from here on.
+    expected.delete();
+    offers.delete();
+    port_enable = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    open_and_wait();
+    stalled_accepts("after reset");
+
+    // core reset with the queue full, and the depth again after it
+    @(negedge clk);
+    port_enable = 1'b0;
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    if (cost_valid || sym_ready) begin
+      $error("handshake in reset with the queue full");
+      errors++;
+    end
+    expected.delete();
+    offers.delete();
+    port_enable = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    open_and_wait();
+    stalled_accepts("reset with the queue full");
 
     $display("FIGURE latency_cycles %0d", max_latency);
     $display("accepted %0d messages %0d invalid %0d tile ends %0d", accepted_count, message_count, invalid_count,
