@@ -75,6 +75,10 @@ set tie_low TIELOx1_ASAP7_75t_$primary_suffix
 set pass_buffer BUFx2_ASAP7_75t_$primary_suffix
 
 # floorplan
+# The outline stays the one fixed at the RTL freeze (52% starting utilization at 3:1), so that
+# a netlist with fewer cells keeps release 1.0's die, pins and straps.
+set core_width 306.18
+set core_height 102.06
 set start_utilization 0.52
 set aspect_ratio 3.0
 set core_margin 2.16

@@ -147,10 +147,6 @@ proc swap_hold_paths {margin setup_margin} {
   return $swapped
 }
 
-set_dont_use [get_lib_cells $dont_use]
-unset_dont_use [get_lib_cells SDFH*]
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
 note "cells one flavor faster on setup paths: [swap_setup_paths 5.0]"
 note "cells one flavor slower on hold paths: [swap_hold_paths 2.0 5.0]"
 elapsed "threshold voltage swaps"

@@ -33,7 +33,7 @@ proc area_um2 {master} {
 }
 
 # outline
-# Each plain flop becomes the scan flop of its size and flavor in placement, so the outline allows for that now.
+# Each plain flop becomes the scan flop of its size and flavor in placement, so the utilization counts that now.
 set cell_area 0.0
 set scan_area 0.0
 set macro_area 0.0
@@ -57,18 +57,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-set row_height 0.27
-set site_width 0.054
-set needed [expr {($cell_area + $scan_area + $macro_area) / $start_utilization}]
-set core_height [expr {ceil(sqrt($needed / $aspect_ratio) / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
-
-note "outline derivation"
+note "starting utilization"
 note [format "  synthesized cells      %9.1f um2" $cell_area]
 note [format "  scan flops, %5d       %9.1f um2" $flop_count $scan_area]
 note [format "  macros, %2d             %9.1f um2" $macro_count $macro_area]
-note [format "  at %.0f%% utilization    %9.1f um2" [expr {100 * $start_utilization}] $needed]
-note [format "  core at %.0f:1           %7.2f x %.2f um (height in row pairs, width in sites)" $aspect_ratio $core_width $core_height]
+note [format "  core of the RTL freeze  %7.2f x %.2f um" $core_width $core_height]
 note [format "  utilization of that core  %.1f%%" [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
 
 set core_llx $core_margin

@@ -79,6 +79,8 @@ GATE_BENCH_FLAGS := --binary --timing --assert -j $(GATE_JOBS) -Wno-fatal -Wno-l
 	-Wno-TIMESCALEMOD --timescale 1ns/1ps --x-initial unique --x-assign unique -CFLAGS -O0
 GATE_WORKLOAD := +test=workload
 GATE_LATENCY := $(GATE_BUILD)/latency
+# single-pass latency of the plan's pipeline, acceptance to transfer
+LATENCY_PLANNED := 6
 
 # Arguments: folder, source files. The build runs again when a source or this file is newer than the binary.
 define gate_bench_build
@@ -110,4 +112,4 @@ latency:
 	$(call gate_bench_run,$(GATE_LATENCY)/rtl)
 	$(call gate_bench_run,$(GATE_LATENCY)/netlist)
 	python3 scripts/latency_report.py --rtl $(GATE_LATENCY)/rtl/workload.log --gate $(GATE_LATENCY)/netlist/workload.log \
-	  --netlist $(GATE_NETLIST) --output $(GATE_BUILD)/latency.txt
+	  --netlist $(GATE_NETLIST) --planned $(LATENCY_PLANNED) --output $(GATE_BUILD)/latency.txt

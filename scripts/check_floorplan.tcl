@@ -51,19 +51,27 @@ foreach inst [$block getInsts] {
 }
 
 # outline and utilization
+# The outline is the one fixed at the RTL freeze, whatever the netlist.
 set width [um [$core dx]]
 set height [um [$core dy]]
-result outline [expr {$width > $height && abs($width / $height - $aspect_ratio) < 0.02 * $aspect_ratio}] \
-  [format "core %.2f x %.2f um, %.3f:1, long side west to east" $width $height [expr {$width / $height}]]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set frozen [expr {abs($width - $core_width) < 0.001 && abs($height - $core_height) < 0.001
+  && abs($die_width - ($core_width + 2 * $core_margin)) < 0.001 && abs($die_height - ($core_height + 2 * $core_margin)) < 0.001}]
+result outline [expr {$frozen && abs($width / $height - $aspect_ratio) < 0.02 * $aspect_ratio}] \
+  [format "core %.2f x %.2f um, die %.2f x %.2f um, %.3f:1, long side west to east, RTL freeze outline %.2f x %.2f um" \
+    $width $height $die_width $die_height [expr {$width / $height}] $core_width $core_height]
 
+# The netlist must fit the frozen outline at no more than the utilization that fixed it.
 set report [open $::env(CHECK_FLOORPLAN_REPORT)]
 set text [read $report]
 close $report
 if {[regexp {utilization of that core\s+([\d.]+)%} $text -> start]} {
-  result start_utilization [expr {abs($start - 100 * $start_utilization) <= 0.5 && $start_utilization == 0.52}] \
-    [format "%.1f%% at the floorplan, setting %.0f%%, target 52%%" $start [expr {100 * $start_utilization}]]
+  result start_utilization [expr {$start <= 100 * $start_utilization + 0.5 && $start_utilization == 0.52}] \
+    [format "%.1f%% at the floorplan, in the outline fixed at %.0f%%" $start [expr {100 * $start_utilization}]]
 } else {
   result start_utilization 0 "no utilization line in $::env(CHECK_FLOORPLAN_REPORT)"
+  set start 0
 }
 
 # Fill and decaps of a routed database only take up what is left, so they
@@ -87,7 +95,7 @@ foreach inst [$block getInsts] {
 # Taps, repair and the tree add some points of utilization before routing; past
 # about 68% the routers start to overflow.
 set placed [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]
-result placed_utilization [expr {$placed >= 100 * $start_utilization - 1 && $placed <= 68}] \
+result placed_utilization [expr {$placed >= $start - 1 && $placed <= 68}] \
   [format "%.1f%% of the core after placement, cells, taps and macros, at most 68%%" $placed]
 
 # macros

@@ -125,7 +125,7 @@ def main():
         "Mode decision schedules on the time from a symbol's acceptance at the west",
         "port to the transfer of its cost message at the east port. The specification",
         f"bounds it at {bound} ``core_clk`` cycles for every symbol on a single-pass array",
-        "while ``cost*_ready`` is high, and the pipeline is built to take 9. The",
+        "while ``cost*_ready`` is high, and the pipeline is built to take 6. The",
         "top-level testbench measures it on every message of its sustained workload",
         "(``+test=workload``, both lanes offered a symbol every cycle, same-array runs",
         "included, ``cost*_ready`` held high) and fails the run on any message above",

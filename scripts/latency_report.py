@@ -49,6 +49,7 @@ def main():
     arguments.add_argument("--gate", required=True, help="log of the workload run on the netlist")
     arguments.add_argument("--netlist", required=True)
     arguments.add_argument("--output", required=True)
+    arguments.add_argument("--planned", type=int, help="single-pass latency that the plan derives, in cycles")
     options = arguments.parse_args()
 
     rtl, rtl_problems = read_run(options.rtl)
@@ -83,6 +84,12 @@ def main():
     # Cycle figures of an equivalent netlist must match the RTL's, since the simulation has no delays.
     for name in unequal:
         problems.append(f"{name} differs between RTL and netlist")
+    if options.planned is not None:
+        for run, figures in (("RTL", rtl), ("netlist", gate)):
+            for name in ("latency_lane0_cycles", "latency_lane1_cycles"):
+                if name in figures and figures[name] != str(options.planned):
+                    problems.append(f"{name} {figures[name]} on the {run}, planned {options.planned}")
+        lines.append(f"planned single-pass latency {options.planned} cycles")
     lines.append("")
     lines.extend(problems)
     lines.append("LATENCY FAIL" if problems else "LATENCY PASS")

@@ -11,12 +11,15 @@ REPORT = ROOT / "scripts" / "latency_report.py"
 OUTPUT = ROOT / "tests" / "cases" / "gate" / "workload_output.txt"
 
 
-def report(tmp_path, gate_text):
+def report(tmp_path, gate_text, planned=None):
     gate = tmp_path / "gate.log"
     gate.write_text(gate_text)
     output = tmp_path / "latency.txt"
-    result = subprocess.run([sys.executable, str(REPORT), "--rtl", str(OUTPUT), "--gate", str(gate),
-                             "--netlist", str(OUTPUT), "--output", str(output)], capture_output=True, text=True)
+    command = [sys.executable, str(REPORT), "--rtl", str(OUTPUT), "--gate", str(gate),
+               "--netlist", str(OUTPUT), "--output", str(output)]
+    if planned is not None:
+        command += ["--planned", str(planned)]
+    result = subprocess.run(command, capture_output=True, text=True)
     return result, output.read_text()
 
 
@@ -25,6 +28,19 @@ def test_equal_runs(tmp_path):
     assert result.returncode == 0, text
     assert "latency_lane1_cycles                8          8  yes" in text
     assert text.splitlines()[-1] == "LATENCY PASS"
+
+
+def test_planned_latency(tmp_path):
+    text = OUTPUT.read_text()
+    lane0 = next(line for line in text.splitlines() if line.startswith("FIGURE latency_lane0_cycles"))
+    lane1 = next(line for line in text.splitlines() if line.startswith("FIGURE latency_lane1_cycles"))
+    assert lane0.split()[-1] == "9" and lane1.split()[-1] == "8"
+    result, written = report(tmp_path, text, planned=9)
+    assert result.returncode == 1
+    assert "latency_lane1_cycles 8 on the RTL, planned 9" in written
+    assert "latency_lane0_cycles" not in "".join(line for line in written.splitlines() if "planned 9" in line
+                                                  and "lane0" in line)
+    assert written.splitlines()[-1] == "LATENCY FAIL"
 
 
 @pytest.mark.parametrize("old, new, message", [
