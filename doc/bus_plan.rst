@@ -41,8 +41,8 @@ the halves is at y 53.19.
        between the rows (y 35.8 to 70.6) holding the update loops
    * - east region
      - 192.8 to 308.3
-     - the cost generators, the stations and the queues, with each lane's
-       queue head rows at the core edge
+     - the cost generators and the queues, with each lane's queue head
+       rows at the core edge
 
 Each row of register files has four pin channels, at x 100.5 to 106.7, 126.4
 to 132.6, 152.3 to 158.5 and 178.3 to 184.5. The middle two belong to the
@@ -101,19 +101,17 @@ paths (-3.8 ps in lane 0, -2.4 ps in lane 1) run from the eastern
 sixteen-symbol macros into update flops near x 227 (lane 0), so the read
 path's margin is nearly spent 70 um from its channel.
 
-**Cost generator and stations.** Both cost stages and the three stations
-connect only to each other, to the update register's output at the row's
-east end and to the queue. A hop across the whole east region (116 um) costs
-about 94 ps, a twelfth of a cycle, so none of them is bound by wire. Each
-gets the east region, x 192.8 to 308.4, and fails when it moves into the
-macro rows or the west gap.
+**Cost generator.** Both cost stages connect only to each other, to the
+update register's output at the row's east end and to the queue. A hop
+across the whole east region (116 um) costs about 94 ps, a twelfth of a
+cycle, so neither is bound by wire. Each gets the east region, x 192.8 to
+308.4, and fails when it moves into the macro rows or the west gap.
 
-**Queue entries.** The ten entries (2,040 flops) feed the head's load
-select. With the head and the select they need about 1,000 um² of cells
-(0.365 um² for each scan flop), or 33 um of x across a lane's half at the
-placement density of 0.60. The window runs from x 230 to the core edge, more
-than twice that, because station 3 and the entries share this part of the
-band.
+**Queue entries.** The seven entries (1,428 flops) feed the head's load
+select. With the head and the select they need about 700 um² of cells
+(0.365 um² for each scan flop), or 23 um of x across a lane's half at the
+placement density of 0.60. The window runs from x 230 to the core edge,
+which leaves room for the second cost stage in the same part of the band.
 
 **Credit flop.** The credit flop is set when a message leaves, from
 ``costN_ready`` and the head's valid at the east pins, and its output runs
@@ -125,13 +123,14 @@ box to the core edge. Only its half is really held.
 The stations
 ------------
 
-The RTL carries the message through three stations between the second cost
-stage and the queue (edges 5 to 7), a number chosen in the plan before any
-placement. On this floorplan they carry it almost no distance. The table gives the mean
-distance of each bit from one register to the next (x plus y, flop to
-flop), on the place stage's database of this floorplan.
+Release 1.0 carried the message through three stations between the second
+cost stage and the queue (edges 5 to 7), a number chosen in the plan before
+any placement. On this floorplan they carried it almost no distance. The
+table gives the mean distance of each bit from one register to the next (x
+plus y, flop to flop), on the place stage's database of the release 1.0
+floorplan.
 
-.. list-table:: Distance carried by each station
+.. list-table:: Distance carried by each station, release 1.0
    :header-rows: 1
    :widths: 40 30 30
 
@@ -154,18 +153,14 @@ flop), on the place stage's database of this floorplan.
      - 68.7
      - 81.1
 
-Station 1 carries the message 4 to 5 um, station 2 5 to 8 um and station 3
-7 to 8 um, so all three stand within 25 um of the second cost stage. The
-last hop, through the queue's input, carries the rest. The whole way from
-the second cost stage to the queue head is 69 um (lane 0) and 81 um (lane 1)
-for a mean bit, 56 and 66 ps of wire, which one cycle covers many times
-over.
-
-We keep the three stations for this release. The RTL is frozen, and the
-latency bound is met with them (9 of the 10 cycles). Without them the
-message would be offered three cycles earlier and the queue could be three
-entries shorter, which is a change to the RTL and the plan for a later
-release.
+All three stood within 25 um of the second cost stage. The whole way from
+the second cost stage to the queue head was 69 um (lane 0) and 81 um (lane
+1) for a mean bit, 56 and 66 ps of wire, which one cycle covers many times
+over. Release 1.1 therefore has no stations. The second cost stage feeds the
+queue directly, the message is offered three cycles earlier, and the queue
+is three entries shorter (Plan of cdf_emulator, Budgets). The bus from the
+second cost stage to the queue is held to the east region's layers like the
+station buses before it.
 
 Windows and tolerances
 ----------------------
@@ -190,9 +185,9 @@ past the centre line by no more than the tolerance.
 The patterns match the flat names of the synthesized netlist, flops only.
 A pattern's brackets are literal and ``*`` matches any text. Synthesis names
 a flop after the net that it drives, so the cost generator's message
-register (the second cost stage) carries station 1's input name
-(``g_station[1].u_station.in_data``), and the queue head carries the port's
-name (``cost0_data``).
+register (the second cost stage) carries the lane's name for the message
+(``u_lane0.message_data``), and the queue head carries the port's name
+(``cost0_data``).
 
 Layers
 ------
@@ -219,8 +214,8 @@ The layers follow from what each bus crosses:
   store straight. Left to the legalizer, the buffers went to whichever gap of
   the store lay nearest, and in the second full pass the wire then ran along
   the die edge and through the store's channel (44% and 47% on M6).
-* The buses in the east region (the cost stages, the stations and the
-  queue) are short and cross no macro. They stay on M2 to M5, which leaves
+* The buses in the east region (the cost stages and the queue) are short
+  and cross no macro. They stay on M2 to M5, which leaves
   M6 to the grid's straps and to the long runs.
 * The credit return runs the length of the band between the rows, where no
   macro blocks the lower layers, and may take any layer up to M6.
@@ -342,54 +337,36 @@ Lane 0
      - east region
    * - cost stage 2
      - 4
-     - ``u_lane0.g_station[1].u_station.in_*`` ``u_lane0.u_cost.message_last*``
-     - 192.8 to 308.4
-     - north
-     - east region
-   * - station 1
-     - 5
-     - ``u_lane0.g_station[1].u_station.out_*``
-     - 192.8 to 308.4
-     - north
-     - east region
-   * - station 2
-     - 6
-     - ``u_lane0.g_station[2].u_station.out_*``
-     - 192.8 to 308.4
-     - north
-     - east region
-   * - station 3
-     - 7
-     - ``u_lane0.g_station[3].u_station.out_*``
+     - ``u_lane0.message_*`` ``u_lane0.u_cost.message_last*``
      - 192.8 to 308.4
      - north
      - east region
    * - queue entries
-     - 8 or later
+     - 5 or later
      - ``u_lane0.u_queue.entry*``
      - 230 to 308.4
      - north
      - queue head
    * - queue head
-     - 8
+     - 5
      - ``cost0_data*`` ``u_lane0.u_queue.head_valid*``
      - 296.3 to 308.4
      - north
      - east pins (box)
    * - credit flop
-     - 9
+     - 6
      - ``u_lane0.credit_return*``
      - 63.6 to 308.4
      - north
      - its lane
    * - credit counter
-     - 10
+     - 7
      - ``u_lane0.u_intake.credits*``
      - 63.6 to 75.6
      - north
      - west pins (box)
    * - ready register
-     - 10
+     - 7
      - ``u_lane0.u_intake.ready*``
      - 63.6 to 75.6
      - north
@@ -411,26 +388,8 @@ Lane 0
      - 50%
      - 64 to 76
      - 52 to 62
-   * - stage 2 to station 1
+   * - stage 2 to queue
      - cost stage 2
-     - M2, M3, M4, M5
-     - 80%
-     - at most 116
-     - at most 94
-   * - station 1 to station 2
-     - station 1
-     - M2, M3, M4, M5
-     - 80%
-     - at most 116
-     - at most 94
-   * - station 2 to station 3
-     - station 2
-     - M2, M3, M4, M5
-     - 80%
-     - at most 116
-     - at most 94
-   * - station 3 to queue
-     - station 3
      - M2, M3, M4, M5
      - 80%
      - at most 116
@@ -502,54 +461,36 @@ the same.
      - east region
    * - cost stage 2
      - 4
-     - ``u_lane1.g_station[1].u_station.in_*`` ``u_lane1.u_cost.message_last*``
-     - 192.8 to 308.4
-     - south
-     - east region
-   * - station 1
-     - 5
-     - ``u_lane1.g_station[1].u_station.out_*``
-     - 192.8 to 308.4
-     - south
-     - east region
-   * - station 2
-     - 6
-     - ``u_lane1.g_station[2].u_station.out_*``
-     - 192.8 to 308.4
-     - south
-     - east region
-   * - station 3
-     - 7
-     - ``u_lane1.g_station[3].u_station.out_*``
+     - ``u_lane1.message_*`` ``u_lane1.u_cost.message_last*``
      - 192.8 to 308.4
      - south
      - east region
    * - queue entries
-     - 8 or later
+     - 5 or later
      - ``u_lane1.u_queue.entry*``
      - 230 to 308.4
      - south
      - queue head
    * - queue head
-     - 8
+     - 5
      - ``cost1_data*`` ``u_lane1.u_queue.head_valid*``
      - 296.3 to 308.4
      - south
      - east pins (box)
    * - credit flop
-     - 9
+     - 6
      - ``u_lane1.credit_return*``
      - 63.6 to 308.4
      - south
      - its lane
    * - credit counter
-     - 10
+     - 7
      - ``u_lane1.u_intake.credits*``
      - 63.6 to 75.6
      - south
      - west pins (box)
    * - ready register
-     - 10
+     - 7
      - ``u_lane1.u_intake.ready*``
      - 63.6 to 75.6
      - south
@@ -571,26 +512,8 @@ the same.
      - 50%
      - 64 to 76
      - 52 to 62
-   * - stage 2 to station 1
+   * - stage 2 to queue
      - cost stage 2
-     - M2, M3, M4, M5
-     - 80%
-     - at most 116
-     - at most 94
-   * - station 1 to station 2
-     - station 1
-     - M2, M3, M4, M5
-     - 80%
-     - at most 116
-     - at most 94
-   * - station 2 to station 3
-     - station 2
-     - M2, M3, M4, M5
-     - 80%
-     - at most 116
-     - at most 94
-   * - station 3 to queue
-     - station 3
      - M2, M3, M4, M5
      - 80%
      - at most 116
@@ -620,10 +543,11 @@ port 63% and 68% on M2, M4 and M6 against 50%, and each station bus 93% or
 more on M2 to M5 against 80%.
 
 ``make check-bus-plan-negative`` shows that the check fails each of five
-edited copies of the placed database: station 2 of lane 0 moved 100 um
-west, lane 1's queue head moved 60 um across the centre line, lane 0's
+edited copies of the placed database: lane 0's second cost stage moved 100
+um west, lane 1's queue head moved 60 um across the centre line, lane 0's
 intake register moved 120 um east out of its box, and two copies with drawn
-wires, one with a station bus on M7 and one with lane 0's cost port on M7.
+wires, one with lane 0's bus from the second cost stage to the queue on M7
+and one with lane 0's cost port on M7.
 
 Open points
 ~~~~~~~~~~~

@@ -27,10 +27,10 @@ check-bus-plan:
 	@grep -qE "^BUS PLAN CHECK (PASS|PARTIAL)" $(BUSPLAN_BUILD)/check.log && [ $$(cat $(BUSPLAN_BUILD)/check.log.status) -eq 0 ]
 
 # Five edited copies of the placed database, each with one fault: lane 0's
-# station 2 moved 100 um west, lane 1's queue head moved 60 um north across
+# second cost stage moved 100 um west, lane 1's queue head moved 60 um north across
 # the centre line, lane 0's intake register moved 120 um east out of its
-# fence, and two with every signal net drawn, one with lane 0's station 2 bus
-# on M7 and the rest on M3, one with lane 0's cost port on M7 and the rest on
+# fence, and two with every signal net drawn, one with lane 0's bus from the
+# second cost stage to the queue on M7 and the rest on M3, one with lane 0's cost port on M7 and the rest on
 # M4.
 # The check must pass each item on the unchanged copy (the layers aside,
 # which it cannot measure there), fail it on its edited copy, and still pass
@@ -42,7 +42,7 @@ check-bus-plan-negative:
 	@$(call bus_plan_check,$(BUSPLAN_BUILD)/negative_input.odb,$(BUSPLAN_BUILD)/negative_base.log,0)
 	@cd $(BUSPLAN_BUILD) && \
 	  BUSPLAN_INPUT=negative_input.odb BUSPLAN_OUTPUT=negative_moved.odb BUSPLAN_SHIFT_UM="-100 0" \
-	  BUSPLAN_PATTERN='u_lane0.g_station[2].u_station.out_*' \
+	  BUSPLAN_PATTERN='u_lane0.message_*' \
 	  openroad -no_init -exit $(CURDIR)/tests/cases/busplan/move_group.tcl > negative_move.log 2>&1 && \
 	  BUSPLAN_INPUT=negative_input.odb BUSPLAN_OUTPUT=negative_crossed.odb BUSPLAN_SHIFT_UM="0 60" \
 	  BUSPLAN_PATTERN='cost1_data*' \
@@ -51,7 +51,7 @@ check-bus-plan-negative:
 	  BUSPLAN_PATTERN='u_lane0.intake_word*' \
 	  openroad -no_init -exit $(CURDIR)/tests/cases/busplan/move_group.tcl > negative_fence_move.log 2>&1 && \
 	  BUSPLAN_INPUT=negative_input.odb BUSPLAN_OUTPUT=negative_drawn.odb BUSPLAN_LAYER=M7 BUSPLAN_OTHER_LAYER=M3 \
-	  BUSPLAN_PATTERN='u_lane0.g_station[2].u_station.out_*' \
+	  BUSPLAN_PATTERN='u_lane0.message_*' \
 	  openroad -no_init -exit $(CURDIR)/tests/cases/busplan/draw_wires.tcl > negative_draw.log 2>&1 && \
 	  BUSPLAN_INPUT=negative_input.odb BUSPLAN_OUTPUT=negative_port.odb BUSPLAN_LAYER=M7 BUSPLAN_OTHER_LAYER=M4 \
 	  BUSPLAN_PATTERN='cost0_data*' \
@@ -65,8 +65,8 @@ check-bus-plan-negative:
 	@cd $(BUSPLAN_BUILD); missed=0; \
 	  expect() { if grep -q "^$$1" $$2; then grep "^$$1" $$2 | sed "s|^|$$2: |"; else echo "$$2: no line '$$1'"; missed=1; fi; }; \
 	  failed() { if [ $$(cat $$1.status) -eq 0 ]; then echo "$$1: exit status 0"; missed=1; fi; }; \
-	  expect "PASS lane0.station_2:" negative_base.log; \
-	  expect "FAIL lane0.station_2: .*centroid outside the window" negative_moved.log; \
+	  expect "PASS lane0.cost_stage_2:" negative_base.log; \
+	  expect "FAIL lane0.cost_stage_2: .*centroid outside the window" negative_moved.log; \
 	  failed negative_moved.log; \
 	  expect "PASS lane1.queue_head:" negative_base.log; \
 	  expect "FAIL lane1.queue_head: .*not in the south half" negative_crossed.log; \
@@ -74,9 +74,9 @@ check-bus-plan-negative:
 	  expect "PASS lane0.intake_register:" negative_base.log; \
 	  expect "FAIL lane0.intake_register: .*centroid outside the window" negative_fence.log; \
 	  failed negative_fence.log; \
-	  expect "NOT RUN lane0.station_2_to_station_3.layers:" negative_base.log; \
-	  expect "FAIL lane0.station_2_to_station_3.layers:" negative_drawn.log; \
-	  expect "PASS lane1.station_2_to_station_3.layers:" negative_drawn.log; \
+	  expect "NOT RUN lane0.stage_2_to_queue.layers:" negative_base.log; \
+	  expect "FAIL lane0.stage_2_to_queue.layers:" negative_drawn.log; \
+	  expect "PASS lane1.stage_2_to_queue.layers:" negative_drawn.log; \
 	  failed negative_drawn.log; \
 	  expect "NOT RUN lane0.cost_port.layers:" negative_base.log; \
 	  expect "FAIL lane0.cost_port.layers:" negative_port.log; \
