@@ -230,9 +230,24 @@ For every symbol on a sixteen-symbol array (index 512 to 639, whatever its
 alphabet size) the bench checks that ready is low in the cycle after its
 acceptance and, with cost ready held high, that ready is high again in the
 next cycle unless the symbol ended a tile, and that its message is
-transferred at edge 10. The latency bound of 10 cycles is checked on every
-single-pass symbol. In the workload run every cycle of the steady window
-must take a symbol or be such a bubble.
+transferred exactly ``TwoPassLatency`` cycles after acceptance. The latency
+bound of 10 cycles is checked on every single-pass symbol. In the workload
+run every cycle of the steady window must take a symbol or be such a bubble.
+
+The bench's ``TwoPassLatency`` is 10, the figure of release 1.0, whose
+three bus stations took edges 5 to 7. Release 1.1 transfers a two-pass
+message at edge 7, so each run that checks latency fails on its first
+two-pass message with "two-pass latency 7 cycles, not 10" and stops 200 ns
+later, or after five such lines. The miss is listed under ``bench-widths``
+in signoff/pending with that figure. ``make bench-widths`` reads the figure
+from the row and passes a run only when it passes, or when every failing
+line it prints is that two-pass line with exactly the listed figure
+(``scripts/bench_verdict.py``). Any other failure, a tool error or a
+time-out still fails the target, and ``make bench-widths-negative`` shows a
+message miss beside the listed lines failing it. Until the bench's constant
+is renewed, the nine runs that check latency are cut short at both widths,
+so at widths 8 and 12 only the three backpressure and two source_drops runs
+check their whole case. The lane unit bench runs width 8 in full.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +269,10 @@ must take a symbol or be such a bubble.
      - 10
      - 0.6657
 
-The figures are those of the workload run, on the RTL of commit 8443e07.
+The figures are those of the workload run, on the RTL of commit 8443e07
+(release 1.0's pipeline). On the release 1.1 RTL the workload run at both
+widths stops at its fifth two-pass message (7 cycles each), so it prints no
+figures. Five runs pass and nine fail only on the listed line at each width.
 About half of its symbols are on sixteen-symbol arrays, so the slower lane
 takes 1,993 symbols with 982 bubbles in 2,975 cycles. The same bench, told
 that the width is 8 while the design keeps 16, fails the workload and

@@ -122,3 +122,12 @@ handoff-check-bad: $(HANDOFF_CHECK)/flat/func_SS.txt
 	@test -s $(HANDOFF_BAD)/new_failures.txt
 	@echo "bad model: caught"
 	@echo "HANDOFF CHECK BAD VIEWS CAUGHT"
+
+# The built LEF against a released one: outline and every pin's layer and shapes must be equal,
+# so that a chip that placed that release takes this one in the same place.
+LEF_RELEASE ?= 996fa3d
+.PHONY: handoff-compare-lef
+handoff-compare-lef:
+	@mkdir -p $(HANDOFF_BUILD)
+	git show $(LEF_RELEASE):handoff/cdf_emulator.lef > $(HANDOFF_BUILD)/release_$(LEF_RELEASE).lef
+	python3 scripts/compare_lef.py $(HANDOFF_BUILD)/release_$(LEF_RELEASE).lef $(HANDOFF_BUILD)/cdf_emulator.lef

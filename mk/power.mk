@@ -83,3 +83,69 @@ integration-tables:
 	python3 scripts/integration_tables.py --layout-def $(INTEGRATION_FINAL)/cdf_emulator.def \
 	  --signoff $(INTEGRATION_SIGNOFF) --chains $(INTEGRATION_BUILD)/scan/chains.txt --power $(POWER_BUILD)/breakdown.tsv \
 	  --source "$(INTEGRATION_SOURCE)" --write $(INTEGRATION_DOC)
+
+# Scan shift power of a final database, on the activity of the shift testbench
+# make power-scan POWER_FINAL=path/to/final GATE_NETLIST=path/to/final/cdf_emulator.v POWER_SIGNOFF=path/to/signoff/cdf_emulator
+POWER_SCAN_BUILD ?= $(POWER_BUILD)/scan
+POWER_SCAN_PERIOD_NS := 10
+POWER_SCAN_DUMP := tests/gate/scan_power_dump.sv
+
+# The testbench shifts every chain for its length plus 32 edges and then stops. Only from the
+# edge after the longest chain is full is every flop known, so the window runs from that edge
+# to the last one (31 periods). Shorter chains are by then partly refilled with zeros.
+POWER_SCAN_LONGEST = $(shell awk '$$2 > n { n = $$2 } END { print n + 0 }' $(GATE_BUILD)/scan/chains.table 2>/dev/null)
+POWER_SCAN_START_NS = $(shell echo $$(( $(POWER_SCAN_LONGEST) * $(POWER_SCAN_PERIOD_NS) + $(POWER_SCAN_PERIOD_NS) / 2 )))
+POWER_SCAN_END_NS = $(shell echo $$(( $(POWER_SCAN_START_NS) + 31 * $(POWER_SCAN_PERIOD_NS) )))
+
+.PHONY: power-scan power-scan-sim power-scan-negative
+
+power-scan-sim: scan-trace
+	@test "$(POWER_SCAN_LONGEST)" -gt 0 || { echo "power-scan: no chain lengths in $(GATE_BUILD)/scan/chains.table"; exit 1; }
+	$(call gate_sim_copy,$(GATE_NETLIST),$(POWER_SCAN_BUILD)/netlist.v)
+	@rm -f $(POWER_SCAN_BUILD)/shift.vcd $(POWER_SCAN_BUILD)/scan_shift.log
+	iverilog -g2012 -s scan_shift_tb -s scan_power_dump -o $(POWER_SCAN_BUILD)/scan_power.vvp $(GATE_CELLS) $(GATE_MACROS) \
+	  $(POWER_SCAN_BUILD)/netlist.v $(GATE_SCAN_TB) $(POWER_SCAN_DUMP) > $(POWER_SCAN_BUILD)/build.log 2>&1 \
+	  || { grep -v 'sorry: ifnone' $(POWER_SCAN_BUILD)/build.log | head -40; exit 1; }
+	@start=$$(date +%s); timeout 1800 vvp -n $(POWER_SCAN_BUILD)/scan_power.vvp +chains=$(GATE_BUILD)/scan/chains.table \
+	  +vcd=$(POWER_SCAN_BUILD)/shift.vcd +dump_from_ns=$$(( $(POWER_SCAN_START_NS) - $(POWER_SCAN_PERIOD_NS) )) \
+	  > $(POWER_SCAN_BUILD)/scan_shift.log 2>&1; status=$$?; \
+	  echo "simulation: $$(( $$(date +%s) - start )) s, exit $$status" >> $(POWER_SCAN_BUILD)/scan_shift.log; \
+	  grep -E '^(chain|shift|SCAN|simulation)' $(POWER_SCAN_BUILD)/scan_shift.log
+	@grep -qx 'simulation: [0-9]* s, exit 0' $(POWER_SCAN_BUILD)/scan_shift.log
+	@grep -qx 'SCAN SHIFT PASS' $(POWER_SCAN_BUILD)/scan_shift.log
+
+power-scan: override POWER_SIGNOFF_REPORT :=
+power-scan: power-scan-sim
+	@rm -f $(POWER_SCAN_BUILD)/activity.tcl $(POWER_SCAN_BUILD)/breakdown.tsv $(POWER_SCAN_BUILD)/breakdown.txt
+	@test -n "$(POWER_MACRO_MW)" || { echo "power-scan: no [power] macro_mw in $(POWER_LIMITS)"; exit 1; }
+	@start=$$(date +%s); python3 scripts/scan_activity.py $(POWER_SCAN_BUILD)/shift.vcd $(GATE_NETLIST) \
+	  --start-ns $(POWER_SCAN_START_NS) --end-ns $(POWER_SCAN_END_NS) --period-ns $(POWER_SCAN_PERIOD_NS) \
+	  --output $(POWER_SCAN_BUILD)/activity.tcl; status=$$?; echo "conversion: $$(( $$(date +%s) - start )) s"; exit $$status
+	@date +%s > $(POWER_SCAN_BUILD)/breakdown.start
+	$(call power_run,$(POWER_FINAL),$(POWER_SCAN_BUILD)/activity.tcl,$(POWER_SCAN_BUILD),$(POWER_SCAN_BUILD)/breakdown.log)
+	@echo "breakdown: $$(( $$(date +%s) - $$(cat $(POWER_SCAN_BUILD)/breakdown.start) )) s"
+	@grep -vE '^\[WARNING|^\[INFO' $(POWER_SCAN_BUILD)/breakdown.log | sed -n '/^group/,$$p'
+	@grep -qx 'POWER BREAKDOWN PASS' $(POWER_SCAN_BUILD)/breakdown.log && [ $$(cat $(POWER_SCAN_BUILD)/breakdown.log.status) -eq 0 ]
+
+# A missing dump, one cut at half its size and one with every second value change left out must each fail.
+POWER_SCAN_NEGATIVE := $(POWER_SCAN_BUILD)/negative
+
+power-scan-negative:
+	@test -s $(POWER_SCAN_BUILD)/shift.vcd || { echo "power-scan-negative: no dump, run make power-scan first"; exit 1; }
+	@mkdir -p $(POWER_SCAN_NEGATIVE)
+	head -c $$(( $$(stat -c %s $(POWER_SCAN_BUILD)/shift.vcd) / 2 )) $(POWER_SCAN_BUILD)/shift.vcd > $(POWER_SCAN_NEGATIVE)/truncated.vcd
+	awk 'defined && /^[01xzb]/ && ++changes % 2 == 0 { next } /^\$$enddefinitions/ { defined = 1 } { print }' \
+	  $(POWER_SCAN_BUILD)/shift.vcd > $(POWER_SCAN_NEGATIVE)/half.vcd
+	@missed=0; \
+	  for case in missing truncated half; do \
+	    python3 scripts/scan_activity.py $(POWER_SCAN_NEGATIVE)/$$case.vcd $(GATE_NETLIST) \
+	      --start-ns $(POWER_SCAN_START_NS) --end-ns $(POWER_SCAN_END_NS) --output $(POWER_SCAN_NEGATIVE)/$$case.tcl \
+	      > $(POWER_SCAN_NEGATIVE)/$$case.log 2>&1; status=$$?; \
+	    sed "s|^|$$case: |" $(POWER_SCAN_NEGATIVE)/$$case.log | cut -c1-220; \
+	    if [ $$status -eq 0 ] || ! grep -q '^SCAN ACTIVITY FAIL' $(POWER_SCAN_NEGATIVE)/$$case.log; then echo "$$case: not failed"; missed=1; fi; \
+	  done; \
+	  grep -q 'no file' $(POWER_SCAN_NEGATIVE)/missing.log || { echo "missing: no missing-file failure"; missed=1; }; \
+	  grep -q 'before the window ends' $(POWER_SCAN_NEGATIVE)/truncated.log || { echo "truncated: no early-end failure"; missed=1; }; \
+	  grep -q 'unknown for more than' $(POWER_SCAN_NEGATIVE)/half.log || { echo "half: no unknown-net failure"; missed=1; }; \
+	  if [ $$missed -eq 0 ]; then echo "power-scan-negative: PASS, every bad dump failed"; \
+	  else echo "power-scan-negative: FAIL"; exit 1; fi
