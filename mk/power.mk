@@ -82,6 +82,7 @@ integration-tables:
 	  --table $(INTEGRATION_BUILD)/scan/chains.table --order $(INTEGRATION_BUILD)/scan/chains.order
 	python3 scripts/integration_tables.py --layout-def $(INTEGRATION_FINAL)/cdf_emulator.def \
 	  --signoff $(INTEGRATION_SIGNOFF) --chains $(INTEGRATION_BUILD)/scan/chains.txt --power $(POWER_BUILD)/breakdown.tsv \
+	  --scan-power $(POWER_BUILD)/scan/breakdown.tsv \
 	  --source "$(INTEGRATION_SOURCE)" --write $(INTEGRATION_DOC)
 
 # Scan shift power of a final database, on the activity of the shift testbench

@@ -413,7 +413,7 @@ def macro_table(breakdown):
                       [26, 9, 11, 11, 11, 14, 12])
 
 
-def mode_table(report, breakdown):
+def mode_table(report, breakdown, scan):
     items = report_items(report, "power")
     figures = report["checks"]["power"].get("figures", {})
     match = re.match(r"^([\d.]+) mW on the run (\S+), mode (\w+), corner (\w+)$", items.get("total", {}).get("text", ""))
@@ -424,8 +424,15 @@ def mode_table(report, breakdown):
     views = sum(float(row["total_mw"]) for row in breakdown["group"] if row["key"] == "macro")
     rows = [
         [mode, f"``+{run}``", corner, f"{figures['power_mw']['value']:.2f}", f"{ours:.2f}", f"{ours - views:.2f}"],
-        ["scan_shift", "not run", "", "not measured", "not measured", "not measured"],
     ]
+    # The specification's macro figure is for an access every cycle at 800 MHz, so the shift row
+    # leaves it out and keeps the macros' own views.
+    scan_total = float(scan["total"][0]["total_mw"])
+    scan_assumed = sum(float(row["total_mw"]) for row in scan["group"] if row["key"] == "macro_assumed")
+    scan_views = sum(float(row["total_mw"]) for row in scan["group"] if row["key"] == "macro")
+    rows.append(["scan_shift", "shift testbench, every chain full", "TT", "not measured",
+                 f"{scan_total - scan_assumed:.2f} (estimate)",
+                 f"{scan_total - scan_assumed - scan_views:.2f} logic alone, macros left out"])
     return list_table("Power per mode (mW)", ["mode", "activity", "corner", "sign-off", "breakdown",
                                               "macros at the specification's figure alone"], rows,
                       [14, 20, 10, 16, 16, 24])
@@ -447,6 +454,10 @@ def build_tables(options):
     power_odb = [row["label"] for row in breakdown.get("input", []) if row["key"] == "odb"]
     if not power_odb or Path(power_odb[0]).resolve() != layout_odb:
         raise Missing(f"{options.power} is not of {layout_odb}: run make power-breakdown on that layout")
+    scan = read_breakdown(options.scan_power)
+    scan_odb = [row["label"] for row in scan.get("input", []) if row["key"] == "odb"]
+    if not scan_odb or Path(scan_odb[0]).resolve() != layout_odb:
+        raise Missing(f"{options.scan_power} is not of {layout_odb}: run make power-scan on that layout")
     return {
         "pins": pin_table(unit, die, pins),
         "port_slack": port_slack_table(signoff, ports),
@@ -455,7 +466,7 @@ def build_tables(options):
         "shift": shift_table(signoff),
         "straps": strap_table(unit, die, pins),
         "ir": ir_table(report),
-        "power_modes": mode_table(report, breakdown),
+        "power_modes": mode_table(report, breakdown, scan),
         "power_groups": power_table(breakdown),
         "power_flavors": flavor_table(breakdown),
         "power_macros": macro_table(breakdown),
@@ -500,6 +511,7 @@ def main():
     arguments.add_argument("--signoff", required=True, help="sign-off's run folder, with report.json and timing/")
     arguments.add_argument("--chains", required=True, help="scan chain report of scripts/scan_chains.py")
     arguments.add_argument("--power", required=True, help="breakdown.tsv of scripts/power_breakdown.tcl")
+    arguments.add_argument("--scan-power", required=True, help="breakdown.tsv of the same layout on the shift activity")
     arguments.add_argument("--config", default=f"signoff/{DESIGN}.toml", help="sign-off configuration, for the port budgets")
     arguments.add_argument("--source", required=True, help="the run that made the figures, as the doc names it")
     arguments.add_argument("--write", help="rewrite the marked blocks of this document")
