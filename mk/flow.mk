@@ -57,3 +57,12 @@ flow-ci:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-bus-plan
 	$(MAKE) --no-print-directory early
+
+# Worst setup slack into each lane's register groups on a final database
+GROUP_FINAL ?= $(FLOW_BUILD)/final
+.PHONY: group-slack
+group-slack:
+	@mkdir -p $(BUILD)/group_slack
+	GROUP_FINAL=$(GROUP_FINAL) THREADS=1 openroad -no_init -exit scripts/group_slack.tcl > $(BUILD)/group_slack/report.log 2>&1; \
+	  status=$$?; grep -E "^(lane|FAIL|GROUP SLACK)" $(BUILD)/group_slack/report.log; \
+	  grep -qx "GROUP SLACK PASS" $(BUILD)/group_slack/report.log && [ $$status -eq 0 ]
