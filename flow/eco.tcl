@@ -187,6 +187,64 @@ proc swap_slew_drivers {file} {
 }
 note "drivers one flavor faster on nets over the slew limit: [swap_slew_drivers $out_dir/slew_swapped.txt]"
 
+# Hold at a port register is set by its clock, not its data: the data path from the pin is
+# already hold buffers of the slowest flavor. The buffers and the clock gate on the capturing
+# clock path go one flavor faster, from the register up, until the endpoint has its margin,
+# each kept only where no other setup or hold slack falls below the margins.
+proc clock_path_cells {endpoint_pin} {
+  set pin [get_pins -of_objects [get_cells -of_objects $endpoint_pin] -filter "is_clock"]
+  set cells {}
+  while {[llength $pin] == 1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    set ref [get_property $cell ref_name]
+    if {[string match ICG* $ref]} {
+      set pin [get_pins -of_objects $cell -filter "name == CLK"]
+    } elseif {[regexp {^(BUF|INV)} $ref]} {
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+    } else {
+      break
+    }
+    lappend cells $cell
+  }
+  return $cells
+}
+
+proc endpoint_hold {endpoint_pin} {
+  set paths [find_timing_paths -to $endpoint_pin -path_delay min -scenes fast -group_path_count 1]
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc swap_capture_clocks {margin setup_margin} {
+  set swapped 0
+  set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 \
+               -slack_max $margin]
+  set endpoints [lmap path $paths { get_property $path endpoint }]
+  foreach endpoint $endpoints {
+    foreach cell [clock_path_cells $endpoint] {
+      set before [endpoint_hold $endpoint]
+      if {$before >= $margin} break
+      set inst [sta::sta_to_db_inst $cell]
+      set old [$inst getMaster]
+      set master [flavor_master [$old getName] 1]
+      if {$master eq "NULL"} continue
+      set fast [worst_slack core_clk min fast]
+      set slow [worst_slack core_clk min slow]
+      $inst swapMaster $master
+      if {[endpoint_hold $endpoint] <= $before || [setup_wns] < $setup_margin
+          || [worst_slack core_clk min fast] < min($fast, $margin)
+          || [worst_slack core_clk min slow] < min($slow, $margin)} {
+        $inst swapMaster $old
+      } else {
+        incr swapped
+      }
+    }
+  }
+  return $swapped
+}
+note "clock cells one flavor faster ahead of registers short of hold: [swap_capture_clocks 3.0 5.0]"
+
 # What a swap cannot mend stays for the record. A repair that adds cells
 # needs the router again, and the router takes the whole database again
 # whatever the change: after five buffers and 16 rerouted nets it reported
