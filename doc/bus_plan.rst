@@ -534,13 +534,14 @@ the same.
 Status
 ------
 
-On the final database of the release 1.0 run, one ``make signoff`` on a
-clean checkout of commit 996fa3d (release 1.0 record in runs/), every
-register group and every bus passes
-(``make check-bus-plan``, 28 group items and 14 layer items). The west port
-has 59% (lane 0) and 71% (lane 1) of its wire on M6 against 50%, the cost
-port 63% and 68% on M2, M4 and M6 against 50%, and each station bus 93% or
-more on M2 to M5 against 80%.
+On the final database of the release 1.1 candidate run, one ``make
+signoff`` on a clean checkout of commit 9f87892 (release 1.1 candidate
+record in runs/), every register group and every bus passes (``make
+check-bus-plan``, 22 group items and 8 layer items). The west port has 75%
+(lane 0) and 80% (lane 1) of its wire on M6 against 50%, the cost port 69%
+and 68% on M2, M4 and M6 against 50%, and the bus from the second cost stage
+to the queue 98% and 96% on M2 to M5 against 80%. Release 1.0's run passed
+its 28 group items and 14 layer items, the stations among them.
 
 ``make check-bus-plan-negative`` shows that the check fails each of five
 edited copies of the placed database: lane 0's second cost stage moved 100
@@ -557,6 +558,6 @@ own pin and each west port's buffer in the row of its pin (second and third
 full pass records); on the routed database of the release 1.0 run the cost port
 and west port rules pass.
 
-In the release 1.0 run lane 0's credit flop stands at x 119.6 um and lane 1's
-at x 153.4 um, both inside the window; their routed setup slack at SS is
-809.9 and 703.2 ps (final stage).
+In the release 1.1 candidate run the credit return's routed setup slack at
+SS is 814.1 ps (lane 0) and 851.7 ps (lane 1), final stage; in release 1.0
+it was 809.9 and 703.2 ps.

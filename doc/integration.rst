@@ -12,9 +12,11 @@ grid and for routing across it.
 The measured tables below are written by ``scripts/integration_tables.py``
 (``make integration-tables``) from the final layout, its sign-off run, the
 scan chain report and the power breakdown. Each table names the run that made
-it. At present that is the release 1.0 run, one ``make signoff`` on a clean
-checkout of commit 996fa3d (release 1.0 record in runs/), whose sign-off run
-gave SIGNOFF PASS. Between the markers the generator rewrites the text, so
+it. At present that is the release 1.1 candidate run, one ``make signoff``
+on a clean checkout of commit 9f87892 (release 1.1 candidate record in
+runs/), whose sign-off run failed only its rebuilt check (the committed
+hand-off views came from an earlier run). Release 1.0's figures are in its
+own commit, 996fa3d. Between the markers the generator rewrites the text, so
 edit the generator instead.
 
 Pins and layers
@@ -82,7 +84,7 @@ rows, with ``core_clk`` alone at the centre of the edge.
      - x 106.38 to 115.02
      - ``core_rst_n``, ``scan_mode``, ``scan_enable``, ``scan_in[0:7]``, ``scan_out[0:7]``
 
-Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
+Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
 
 .. end generated: pins
 
@@ -149,164 +151,164 @@ endpoint's worst does not show.
      - ``sym*_valid``, ``sym*_data`` in
      - func
      - 450
-     - 49
-     - 276
-     - 407
-     - 31.0
-     - 16.7
-     - 5.5
+     - 33
+     - 272
+     - 408
+     - 41.5
+     - 18.9
+     - 0.9
    * - west
      - ``sym*_ready`` out
      - func
      - 450
-     - 270
-     - 427
-     - 512
-     - 174.6
-     - 118.2
-     - 87.1
+     - 277
+     - 421
+     - 500
+     - 157.0
+     - 104.4
+     - 76.6
    * - east
      - ``cost*_ready`` in
      - func
      - 650
-     - 48
-     - 200
-     - 285
-     - 85.4
-     - 61.0
-     - 43.3
+     - 16
+     - 181
+     - 274
+     - 60.6
+     - 44.3
+     - 28.4
    * - east
      - ``cost*_valid``, ``cost*_data`` out
      - func
      - 650
-     - 70
-     - 198
-     - 271
-     - 96.5
-     - 66.8
-     - 48.4
+     - 78
+     - 201
+     - 268
+     - 86.9
+     - 59.5
+     - 43.1
    * - north
      - ``ahb_*`` in
      - func
      - 1100
-     - 295
-     - 621
-     - 780
-     - 41.6
-     - 24.6
-     - 10.6
+     - 358
+     - 622
+     - 767
+     - 41.2
+     - 28.3
+     - 16.5
    * - north
      - ``ahb_*`` out
      - func
      - 1100
-     - 1040
-     - 1119
-     - 1163
-     - 95.8
-     - 64.2
-     - 44.6
+     - 1007
+     - 1099
+     - 1152
+     - 110.4
+     - 73.5
+     - 51.9
    * - north
      - ``scan_in*`` in
      - func
      - 30% of the period
-     - 558
-     - 615
-     - 652
-     - 31.0
-     - 21.5
-     - 16.5
+     - 547
+     - 608
+     - 647
+     - 3.7
+     - 8.4
+     - 6.0
    * - north
      - ``scan_out*`` out
      - func
      - 30% of the period
-     - 526
-     - 602
-     - 639
-     - 104.7
-     - 74.9
-     - 57.0
+     - 574
+     - 638
+     - 662
+     - 109.6
+     - 74.7
+     - 55.2
    * - west
      - ``sym*_valid``, ``sym*_data`` in
      - scan_shift
      - 450
-     - 8799
-     - 9026
-     - 9157
-     - 31.0
-     - 16.7
-     - 5.5
+     - 8783
+     - 9022
+     - 9158
+     - 41.5
+     - 18.9
+     - 0.9
    * - west
      - ``sym*_ready`` out
      - scan_shift
      - 450
-     - 9138
-     - 9273
-     - 9349
-     - 174.6
-     - 118.2
-     - 87.1
+     - 9112
+     - 9243
+     - 9317
+     - 157.0
+     - 104.4
+     - 76.6
    * - east
      - ``cost*_ready`` in
      - scan_shift
      - 650
-     - 8798
-     - 8950
-     - 9035
-     - 85.4
-     - 61.0
-     - 43.3
+     - 8766
+     - 8931
+     - 9024
+     - 60.6
+     - 44.3
+     - 28.4
    * - east
      - ``cost*_valid``, ``cost*_data`` out
      - scan_shift
      - 650
-     - 8940
-     - 9044
-     - 9105
-     - 96.5
-     - 66.8
-     - 48.4
+     - 8912
+     - 9023
+     - 9083
+     - 86.9
+     - 59.5
+     - 43.1
    * - north
      - ``ahb_*`` in
      - scan_shift
      - 1100
-     - 7795
-     - 8121
-     - 8280
-     - 41.6
-     - 24.6
-     - 10.6
+     - 7858
+     - 8122
+     - 8267
+     - 41.2
+     - 28.3
+     - 16.5
    * - north
      - ``ahb_*`` out
      - scan_shift
      - 1100
-     - 8611
-     - 8681
+     - 8616
+     - 8684
      - 8724
-     - 95.8
-     - 64.2
-     - 44.6
+     - 110.4
+     - 73.5
+     - 51.9
    * - north
      - ``scan_in*`` in
      - scan_shift
      - 30% of the period
-     - 6683
-     - 6740
-     - 6777
-     - 31.0
-     - 21.5
-     - 16.5
+     - 6672
+     - 6733
+     - 6772
+     - 3.7
+     - 8.4
+     - 6.0
    * - north
      - ``scan_out*`` out
      - scan_shift
      - 30% of the period
-     - 6651
-     - 6727
-     - 6764
-     - 104.7
-     - 74.9
-     - 57.0
+     - 6699
+     - 6763
+     - 6787
+     - 109.6
+     - 74.7
+     - 55.2
 
-Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
+Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
 
 .. end generated: port_slack
 
@@ -336,42 +338,42 @@ the neighbours must take that difference out of their side of the budget.
      - sign-off bound
    * - ``core_clk``
      - SS
-     - 510
-     - 391
-     - 35
+     - 504
+     - 435
+     - 28
      - 62.5
    * - ``core_clk``
      - TT
-     - 510
-     - 288
-     - 31
+     - 504
+     - 321
+     - 16
      - 62.5
    * - ``core_clk``
      - FF
-     - 510
-     - 231
-     - 27
+     - 504
+     - 257
+     - 12
      - 62.5
    * - ``fabric_clk``
      - SS
      - 315
-     - 296
-     - 12
+     - 270
+     - 13
      - 125.0
    * - ``fabric_clk``
      - TT
      - 315
-     - 215
-     - 9
+     - 197
+     - 10
      - 125.0
    * - ``fabric_clk``
      - FF
      - 315
-     - 170
-     - 7
+     - 156
+     - 8
      - 125.0
 
-Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
+Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
 
 .. end generated: insertion
 
@@ -451,43 +453,43 @@ functional mode.
      - output
    * - 0
      - ``core_clk``
-     - 1371
-     - yes
+     - 1020
+     - no
      - ``scan_in[0]``
      - ``scan_out[0]``
    * - 1
      - ``core_clk``
-     - 1371
-     - yes
+     - 1020
+     - no
      - ``scan_in[1]``
      - ``scan_out[1]``
    * - 2
      - ``core_clk``
-     - 1371
+     - 1019
      - yes
      - ``scan_in[2]``
      - ``scan_out[2]``
    * - 3
      - ``core_clk``
-     - 1371
-     - yes
+     - 1020
+     - no
      - ``scan_in[3]``
      - ``scan_out[3]``
    * - 4
      - ``core_clk``
-     - 1371
+     - 1019
      - yes
      - ``scan_in[4]``
      - ``scan_out[4]``
    * - 5
      - ``core_clk``
-     - 1371
-     - yes
+     - 1020
+     - no
      - ``scan_in[5]``
      - ``scan_out[5]``
    * - 6
      - ``core_clk``
-     - 1371
+     - 1019
      - yes
      - ``scan_in[6]``
      - ``scan_out[6]``
@@ -498,7 +500,7 @@ functional mode.
      - ``scan_in[7]``
      - ``scan_out[7]``
 
-Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
+Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
 
 .. end generated: chains
 
@@ -513,19 +515,19 @@ Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record
      - worst setup slack
      - worst hold slack
    * - SS
-     - 10723
-     - 6683
-     - 19.4
+     - 8263
+     - 6672
+     - 3.7
    * - TT
-     - 10723
-     - 6740
-     - 9.5
+     - 8263
+     - 6733
+     - 8.4
    * - FF
-     - 10723
-     - 6777
-     - 4.1
+     - 8263
+     - 6772
+     - 3.7
 
-Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
+Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
 
 .. end generated: shift
 
@@ -579,7 +581,7 @@ points, and the block's drop must then be checked again.
      - 306.56
      - 2.15 to 104.23
 
-Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
+Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
 
 .. end generated: straps
 
@@ -607,12 +609,12 @@ macro twice (see Power), so it is on the safe side.
      - 3
      - ``macro_clock_buffer_0`` at (128.466, 102.33)
    * - VSS
-     - 2.17
-     - 15.2
+     - 2.01
+     - 14
      - 3
-     - ``macro_clock_buffer_11`` at (156.438, 4.32)
+     - ``macro_clock_buffer_9`` at (130.518, 4.32)
 
-Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
+Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
 
 .. end generated: ir
 
@@ -621,8 +623,17 @@ Power
 
 Sign-off measured the power of the final netlist with its extracted
 parasitics at the typical corner, on the activity of the testbench's
-sustained workload run (``+test=workload``) simulated on the netlist. The scan
-shift mode was not measured.
+sustained workload run (``+test=workload``) simulated on the netlist.
+Sign-off does not measure the scan shift mode, so its row comes from ``make
+power-scan``: the shift testbench runs on the final netlist with every chain
+loaded with a pseudo-random pattern, both clocks at 10 ns, and the power
+breakdown takes its activity over the 31 cycles in which every chain is
+full. That row leaves out the specification's 2 mW a macro, which is for an
+access every cycle at 800 MHz, and keeps the macros' own views, which charge
+their clock pins on every edge. It is an estimate, since it rests on those
+typical-only views, the window is short, and nets unknown for part of it
+(mostly the macros' read data) count less than they switch. It is what the
+chip's IR-drop plan needs for test.
 
 .. begin generated: power_modes
 
@@ -639,17 +650,17 @@ shift mode was not measured.
    * - func
      - ``+test=workload``
      - TT
-     - 132.26
-     - 132.26
-     - 50.82
+     - 130.78
+     - 130.78
+     - 49.03
    * - scan_shift
-     - not run
-     - 
+     - shift testbench, every chain full
+     - TT
      - not measured
-     - not measured
-     - not measured
+     - 17.44 (estimate)
+     - 4.99 logic alone, macros left out
 
-Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
+Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
 
 .. end generated: power_modes
 
@@ -667,70 +678,70 @@ Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record
      - total
      - share (%)
    * - clock network, buffers and inverters
-     - 2609
-     - 1.95
-     - 1.75
+     - 1964
+     - 1.66
+     - 1.52
      - 0.01
-     - 3.72
-     - 2.8
+     - 3.19
+     - 2.4
    * - clock network, clock gates
-     - 71
-     - 0.03
+     - 59
+     - 0.02
      - 0.01
      - 0.00
-     - 0.04
+     - 0.03
      - 0.0
    * - registers
-     - 10727
-     - 3.08
-     - 0.29
-     - 0.03
-     - 3.41
-     - 2.6
-   * - combinational logic
-     - 27070
-     - 0.65
-     - 1.04
+     - 8267
+     - 2.28
+     - 0.27
      - 0.02
-     - 1.72
-     - 1.3
-   * - combinational, repair buffers and inverters
-     - 10402
-     - 0.35
-     - 1.44
-     - 0.01
-     - 1.80
+     - 2.57
+     - 2.0
+   * - combinational logic
+     - 24747
+     - 0.67
+     - 1.15
+     - 0.02
+     - 1.84
      - 1.4
+   * - combinational, repair buffers and inverters
+     - 9013
+     - 0.25
+     - 1.08
+     - 0.01
+     - 1.34
+     - 1.0
    * - combinational, hold buffers
-     - 3524
-     - 0.08
-     - 0.05
+     - 2066
+     - 0.03
+     - 0.03
      - 0.00
-     - 0.14
-     - 0.1
+     - 0.06
+     - 0.0
    * - macros, Liberty
      - 20
      - 77.53
-     - 1.34
+     - 1.65
      - 2.58
-     - 81.44
-     - 61.6
+     - 81.75
+     - 62.5
    * - macros, the specification's access power
      - 20
      - 0.00
      - 0.00
      - 0.00
      - 40.00
-     - 30.2
+     - 30.6
    * - total
-     - 54423
-     - 83.68
-     - 5.93
-     - 2.65
-     - 132.26
+     - 46136
+     - 82.44
+     - 5.70
+     - 2.64
+     - 130.78
      - 100.0
 
-Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
+Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
 
 .. end generated: power_groups
 
@@ -750,16 +761,16 @@ Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record
    * - ``fakeregfile_128x64``
      - 16
      - 4.31
-     - 0.06
+     - 0.08
      - 0.13
-     - 4.50
+     - 4.52
      - 2.0
    * - ``fakeram_256x64``
      - 2
      - 2.15
-     - 0.11
+     - 0.12
      - 0.13
-     - 2.39
+     - 2.40
      - 2.0
    * - ``fakeram7_64x256``
      - 2
@@ -769,7 +780,7 @@ Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record
      - 2.34
      - 2.0
 
-Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
+Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
 
 .. end generated: power_macros
 
@@ -786,31 +797,31 @@ Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record
      - total
      - share of power (%)
    * - RVT
-     - 33983
-     - 62.5
+     - 29046
+     - 63.0
      - 0.00
-     - 2.26
+     - 2.16
      - 1.7
    * - LVT
-     - 18275
-     - 33.6
-     - 0.05
-     - 8.16
-     - 6.2
+     - 15043
+     - 32.6
+     - 0.04
+     - 6.43
+     - 4.9
    * - SLVT
-     - 2145
-     - 3.9
+     - 2027
+     - 4.4
      - 0.02
-     - 0.40
+     - 0.44
      - 0.3
    * - macros
      - 20
      - 
      - 2.58
-     - 81.44
-     - 61.6
+     - 81.75
+     - 62.5
 
-Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
+Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
 
 .. end generated: power_flavors
 
@@ -855,9 +866,9 @@ logic's data switching is therefore roughly twice what the table shows, which
 puts the logic at 15 to 20 mW. That range is an estimate, not a run.
 
 For the chip's power budget we take the specification's 2 mW for each macro
-in place of the kit's view, which gives about 51 mW on this workload (40 mW
-of macros and 10.8 mW of logic in the release 1.0 run) and 55 to 60 mW in sustained traffic
-(estimate). The sign-off figure stays the basis of the static IR-drop check,
+in place of the kit's view, which gives about 49 mW on this workload (40 mW
+of macros and 9.0 mW of logic in the release 1.1 candidate run) and 55 to 60
+mW in sustained traffic (estimate). The sign-off figure stays the basis of the static IR-drop check,
 where counting the macros twice errs on the safe side.
 
 Keep-outs and blockages
@@ -892,7 +903,7 @@ not route on M1 to M7 over the block, while M8 and M9 are free.
      - 17
      - channels between macros
 
-Source: release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/.
+Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
 
 .. end generated: keepouts
 
@@ -958,10 +969,11 @@ and a long port net is a lumped capacitance. ``make handoff-check`` reads
 the views back and compares the models with the flat block within 25 ps.
 The models are timed at the slews that the SDC's drivers give at each
 input, recorded in a first session per model, instead of from an ideal edge.
-On the release 1.0 run the ports agree and every figure of the twelve
-models lies within 25 ps of the flat block, the largest 18.5 ps at the scan
-inputs' setup at SS (28.3 ps on the same route with models timed from ideal
-edges, in the fourth full pass's first release run). ``make
+On the release 1.1 candidate run the ports agree and every figure of the
+twelve models lies within 25 ps of the flat block, the largest 8.3 ps (west
+outputs' hold at SS). On the release 1.0 run the largest was 18.5 ps, at the
+scan inputs' setup at SS (28.3 ps on the same route with models timed from
+ideal edges, in the fourth full pass's first release run). ``make
 handoff-check-bad`` on the release 1.0 run's views shows the script failing
 on bad views: a LEF without the ``cost0_ready`` pin fails the port step, and
 a func SS model written with the driving cells puts 1,070 port and side

@@ -7,7 +7,7 @@ Latency of cdf_emulator
 Mode decision schedules on the time from a symbol's acceptance at the west
 port to the transfer of its cost message at the east port. The specification
 bounds it at 10 ``core_clk`` cycles for every symbol on a single-pass array
-while ``cost*_ready`` is high, and the pipeline is built to take 9. The
+while ``cost*_ready`` is high, and the pipeline is built to take 6. The
 top-level testbench measures it on every message of its sustained workload
 (``+test=workload``, both lanes offered a symbol every cycle, same-array runs
 included, ``cost*_ready`` held high) and fails the run on any message above
@@ -26,15 +26,15 @@ under Verilator without delays, so the figures are whole cycles.
      - bound
    * - 0
      - 2000
-     - 9 / 9
-     - 9
-     - 9
+     - 6 / 6
+     - 6
+     - 6
      - 10
    * - 1
      - 2000
-     - 9 / 9
-     - 9
-     - 9
+     - 6 / 6
+     - 6
+     - 6
      - 10
 
 The slower lane took 1.0000 symbols per cycle over its steady window on the
@@ -56,12 +56,12 @@ Source of the figures
    * - generator
      - ``scripts/latency_doc.py``, on the logs of ``make latency``
    * - command
-     - ``make latency-doc GATE_NETLIST=build/flow/final/cdf_emulator.v GATE_BUILD=build/gate LATENCY_RUN='release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/'``
+     - ``make latency-doc GATE_NETLIST=build/flow/final/cdf_emulator.v GATE_BUILD=build/gate LATENCY_RUN='release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record)'``
    * - checkout (RTL, testbench, cases)
-     - ``996fa3d282b219e600f3368c1fd8db718b846f0d``
+     - ``9f87892d57346ef986b78693e7e39f1b0160558e``
    * - netlist
-     - release 1.0 run (clean checkout of commit 996fa3d, make signoff --record), release 1.0 record in runs/, ``build/flow/final/cdf_emulator.v``
+     - release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), ``build/flow/final/cdf_emulator.v``
    * - netlist sha256
-     - ``b7e92c4c18b4d0f6224da0fed4c8c1cbf4985c9bc42deaac1cced117d706fcdc``
+     - ``8939e42efda4d88f675d2559a90ebf00219191b3b00deda06713ff276455365d``
    * - logs
      - ``build/gate/latency/rtl/workload.log``, ``build/gate/latency/netlist/workload.log``

@@ -143,7 +143,9 @@ things differ from the RTL run:
 
 On the final netlist of the first full pass (commit 7bbca99, ``make
 latency``), every figure equals the RTL's: 9 cycles on each lane and 1.0
-symbol per cycle.
+symbol per cycle. On the release 1.1 candidate run's final netlist both
+lanes give 6 cycles, equal to the RTL and to the plan's figure, which the
+target now holds (``LATENCY_PLANNED``).
 
 This run has no delays, so it measures latency in cycles and checks the
 netlist's function on this workload. Timing is for static timing analysis.

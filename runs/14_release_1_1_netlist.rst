@@ -119,3 +119,35 @@ paths were the read path into the update register (-42.6 ps). In release
 the read path is no longer among the worst fifteen. The core tree's spread
 grew by 58 ps, which the hold margin at FF shows. The netlist was routed
 with the same settings.
+
+Route, ECO round and a hold miss at the intake
+----------------------------------------------
+
+The same run, routed at fourteen threads, reached no violation after
+iteration 27 (5,292 s, 26.4 GB peak; the CI dry run shared the machine for
+ten minutes of it). The ECO round closed setup, but the final stage left
+hold at FF short at lane 0's intake register::
+
+  before the ECO: setup SS WNS -21.6 ps (3)  hold SS WNS -1.1 ps (1)  hold FF WNS -4.9 ps (3)
+  final stage:    setup SS WNS   6.2 ps      hold SS WNS 13.6 ps      hold FF WNS -2.6 ps (2)
+    scan_in[0] -> u_lane0.intake_word[0]$_DFF_P_/SI   -2.59 ps
+    sym0_data[8] -> u_lane0.intake_word[8]$_DFF_P_/D  -0.01 ps
+
+Both paths come from a port, and their data paths hold only hold buffers of
+the slowest flavor, so the round's swaps had nothing left to slow. The
+capturing clock is late instead: the intake's clock gate hangs below four
+delay buffers that balance it against the ungated registers, and the
+intake registers' clock arrived 45 ps after the reference of the port
+budgets at FF. The ECO round now walks back from each register short of
+hold along its clock path (buffers, inverters and clock gates) and takes
+each cell one flavor faster, keeping a swap only where the endpoint gains
+and no setup slack falls below 5 ps and no hold slack below 3 ps (commit
+1d63881). On this run five swaps on the intake gate's branch gave::
+
+  final stage:    setup SS WNS   6.2 ps      hold SS WNS 13.6 ps      hold FF WNS  2.4 ps
+
+Sign-off on this build (``signoff run`` with its own output folder, not
+renewing runs/signoff.csv) passed every check but record, whose figures
+still held release 1.0's. The hand-off views built from it were committed
+with commit 9f87892, and the candidate run (runs/ release 1.1 candidate
+record) was made from that commit.

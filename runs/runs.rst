@@ -281,3 +281,39 @@ until a run reaches routing.
      - 0 (router; sign-off routing, drc and lvs pass)
      - 54,403 without taps, fill and decaps; 8,188 um2
      - 13_release_1_0
+   * - 36, release 1.1 netlist, development run of commit 7258714, at placement
+     - placement
+     - -1.0
+     - -1.0
+     - +38.3
+     -
+     -
+     - 41,902, 49.0%
+     - 14_release_1_1_netlist
+   * - 37, same run, global route and global repair
+     - global repair
+     - -2.0
+     - -3.8
+     - -2.9 (FF)
+     - 0
+     -
+     - 51,279 with taps
+     - 14_release_1_1_netlist
+   * - 38, same run, routed; ECO round and final stage again with commit 1d63881's capture-clock swaps
+     - final; sign-off in its build: SIGNOFF FAIL on record alone (not renewed)
+     - +6.2
+     - 0.0
+     - +2.4 (FF; -2.6 before the capture-clock swaps)
+     - 0
+     - 0 (router, after iteration 27)
+     - 45,916 without taps, fill and decaps; 6,641 um2
+     - 14_release_1_1_netlist, 15_release_1_1_candidate
+   * - 39, release 1.1 candidate: clean checkout of commit 9f87892, ``make signoff --record``
+     - sign-off, SIGNOFF FAIL (rebuilt only); own checks pass
+     - +5.9
+     - 0.0
+     - +0.9 (FF, sign-off)
+     - 0
+     - 0 (router, after iteration 16; sign-off routing, drc and lvs pass)
+     - 46,116 without taps, fill and decaps; 6,660 um2
+     - 15_release_1_1_candidate

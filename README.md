@@ -9,77 +9,109 @@ edge. A host on an AHB-Lite port loads the default tables and runs frames.
 It is a flat ASAP7 block at 800 MHz (SS), about 50,000 cells and 20 SRAM
 macros.
 
-![routed layout](runs/images/final_release_1_0.png)
+![routed layout](runs/images/final_release_1_1_candidate.png)
 
-**Release 1.0 is commit 996fa3d** (tag v1.0). One `make signoff SIGNOFF_ARGS=--record`
-on a clean checkout of that commit (the release 1.0 run, runs/ release 1.0
-record) gives **SIGNOFF PASS** for cdf_emulator in both modes, with every
-project check passing: setup +5.7 ps at SS, hold +3.3 ps at FF, no slew,
-capacitance or fanout miss, and the routing, DRC and LVS checks clean.
-`signoff run --release` on that build, with nothing pending, also gives
-SIGNOFF PASS. Nothing is on the pending list, and no target below is open.
-The figures below, the integration notes, the bus plan's status and the
-latency report come from that run; commits after 996fa3d change only
-documents and run records.
+## Releases
+
+| release | commit | verdict | run |
+|---|---|---|---|
+| 1.0, released | 996fa3d | SIGNOFF PASS in func and scan_shift, every project check passing; `signoff run --release` SIGNOFF PASS | release 1.0 run (runs/ release 1.0 record) |
+| 1.1, candidate | 9f87892 | not signed off: SIGNOFF FAIL on the rebuilt check alone, every project check passing; two rows pending | release 1.1 candidate run (runs/ release 1.1 candidate record) |
+
+**Release 1.0 is commit 996fa3d**, and a clean checkout of it builds the
+released block. One `make signoff SIGNOFF_ARGS=--record` on that checkout
+gave SIGNOFF PASS in both modes with every project check passing, and
+`signoff run --release` on that build also passed.
+
+**Release 1.1 is a candidate at commit 9f87892.** It takes out the three bus
+stations between the second cost stage and the cost queue, which the
+release 1.0 bus plan showed carrying the message 4 to 8 um each, and the
+three queue entries that covered them: about 2,450 flops go, the message
+leaves at 6 cycles instead of 9, and the queue holds 8 messages instead of
+11. The die, pins and M7 straps are release 1.0's, and the LEF's outline and
+pins equal release 1.0's (`make handoff-compare-lef`). Its clean-checkout
+run passes every check but one. Two items stand in signoff/pending:
+
+- `bench-widths`: at `COST_WIDTH` 8 and 12 a two-pass message takes 7
+  cycles, and the testbench still expects release 1.0's 10. The nine width
+  runs that check latency fail on that line alone and stop early
+  (verification notes, section Cost generator below 16).
+- `cdf_emulator:rebuilt`: the committed hand-off views came from an earlier
+  run of the same content, and the clock tree stage does not repeat from the
+  same placement, so that run's views differ from the candidate run's. The
+  views committed now are the candidate run's own.
+
+The figures below come from the release 1.0 run and from the release 1.1
+candidate run. Commits after 9f87892 change only documents, run records,
+the hand-off views and the pending list.
 
 ## RTL freeze
 
-The RTL is frozen at commit ee4d864, which both full passes took to GDS
-unchanged. The outline is fixed with it: 52% starting utilization and 3:1
-give a core of 306.18 x 102.06 um and a die of 310.50 x 106.38 um (33,031
-um²). A later RTL change needs a reason from a report, a review or a failing
-test, named in its commit message and in runs/.
+The RTL was frozen at commit ee4d864, which both full passes took to GDS
+unchanged, and release 1.1 changes it for the reason above (runs/ release
+1.1 netlist record). The outline was fixed at the freeze and stays: 52%
+starting utilization and 3:1 gave a core of 306.18 x 102.06 um and a die of
+310.50 x 106.38 um (33,031 um²). The floorplan stage takes those figures
+instead of deriving them from each netlist, and the floorplan check fails
+any other outline. A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit message and in runs/.
 
 ## Targets and measured results
 
-Layout figures come from the release 1.0 run (runs/ release 1.0 record),
-a clean checkout of commit 996fa3d: the flow's final stage at SS with 5%
-OCV, 10% on the typical-only macros, the specified uncertainties, propagated
-clocks and OpenRCX parasitics, and that run's `make signoff --record` in
-`runs/signoff.csv`. Runs are listed in [runs/](runs/runs.rst).
+Layout figures come from the flow's final stage at SS with 5% OCV, 10% on
+the typical-only macros, the specified uncertainties, propagated clocks and
+OpenRCX parasitics, and from each run's sign-off (`runs/signoff.csv` holds
+the candidate run's figures). Runs are listed in [runs/](runs/runs.rst).
 
-| target | specification | measured | source |
-|---|---|---|---|
-| throughput | 1 symbol per lane per cycle | 1.0 | sign-off's bench and `make latency` on RTL and on the final netlist, release 1.0 run |
-| latency, accept to message | at most 10 core cycles | 9 on both lanes, smallest and largest, on RTL and on the final netlist; single-pass arrays also 9 at `COST_WIDTH` 8 and 12 | `make latency-doc` (doc/latency.rst) and sign-off's bench, release 1.0 run; `make bench-widths` |
-| core_clk setup, SS | slack >= 0 at 1.25 ns | +5.7 ps, met | sign-off, release 1.0 run |
-| fabric_clk setup, SS | slack >= 0 at 2.5 ns | +295.0 ps | flow final stage, release 1.0 run |
-| hold, SS and FF | slack >= 0 | +3.3 ps at FF, +19.4 ps at SS, met | sign-off and final stage, release 1.0 run |
-| clock slew at TT | at most 60 ps | met (clocks check, 16 of 16 items) | sign-off, release 1.0 run |
-| slew, capacitance, fanout | Liberty's limits | no miss at any corner | sign-off electrical check, release 1.0 run |
-| routing DRC, LVS | clean | 0 router violations after iteration 16; sign-off routing, drc and lvs checks pass | route stage and sign-off, release 1.0 run |
-| global route | no overflow | 0 | groute stage, release 1.0 run |
-| SLVT share | at most 32% of cells | 3.9% (2,145 of 54,403) | floorplan check on the final database, release 1.0 run |
-| utilization | 52% at the start | 51.8% at the start, 55.5% after placement | floorplan check, release 1.0 run |
-| outline | 3:1, west to east | core 306.18 x 102.06 um, die 310.50 x 106.38 um (33,031 um²) | floorplan stage; sign-off goals |
-| cells | about 50,000 | 46,176 synthesized (sign-off), 54,403 routed (taps, fill and decaps aside), 8,188 um² | flow and sign-off, release 1.0 run |
-| scan | 8 chains, 7 on core_clk within 10% | 7 x 1,371 and 1 x 1,126 flops; every chain shifts on the final netlist | `make scan-sim`, release 1.0 run |
-| bus plan | each group in its window, each bus on its layers | all 42 items pass; west port 59% and 71% on M6, cost port 63% and 68% on M2, M4 and M6 | `make check-bus-plan` on the final database, release 1.0 run |
-| coverage | 90% of lines and branches | passes (sign-off coverage check) | sign-off, release 1.0 run |
-| mutants | 85% of 30, 70% of 20 | passes (sign-off mutants check) | sign-off, release 1.0 run |
-| power, static drop | 3% per rail | 132.26 mW at TT, which counts every macro twice (`make power-breakdown`, release 1.0 run); drop within 3% (sign-off ir check) | sign-off, release 1.0 run |
+| target | specification | release 1.0 run | release 1.1 candidate run | source |
+|---|---|---|---|---|
+| throughput | 1 symbol per lane per cycle | 1.0 | 1.0 | sign-off's bench; `make latency` on RTL and final netlist |
+| latency, accept to message | at most 10 core cycles | 9 on both lanes, RTL and final netlist | 6 on both lanes, RTL and final netlist, the plan's figure | `make latency-doc` (doc/latency.rst), sign-off's bench |
+| two-pass latency, `COST_WIDTH` 8 and 12 | not bounded | 10 | 7; the bench expects 10 (listed miss) | `make bench-widths` |
+| core_clk setup, SS | slack >= 0 at 1.25 ns | +5.7 ps | +5.9 ps | sign-off |
+| fabric_clk setup, SS | slack >= 0 at 2.5 ns | +295.0 ps | +358.1 ps | flow final stage |
+| hold, SS and FF | slack >= 0 | +3.3 ps at FF, +19.4 ps at SS | +0.9 ps at FF (sign-off), +6.6 ps at SS | sign-off and final stage |
+| clock slew at TT | at most 60 ps | met (16 of 16 items) | met (16 of 16 items) | sign-off clocks check |
+| slew, capacitance, fanout | Liberty's limits | no miss | no miss | sign-off electrical check |
+| routing DRC, LVS | clean | 0 router violations after iteration 16; routing, drc, lvs pass | 0 after iteration 16; routing, drc, lvs pass | route stage and sign-off |
+| global route | no overflow | 0 | 0 | groute stage |
+| SLVT share | at most 32% of cells | 3.9% (2,145 of 54,403) | 4.4% (2,027 of 46,116) | floorplan check, final database |
+| utilization | 52% at the start | 51.8% at the start, 55.5% after placement | 48.0% at the start, 50.6% after placement, in the outline that 52% fixed at the freeze | floorplan check |
+| outline | 3:1, west to east | core 306.18 x 102.06 um, die 310.50 x 106.38 um (33,031 um²) | the same | floorplan stage, sign-off goals |
+| cells | about 50,000 | 46,176 synthesized, 54,403 routed, 8,188 um² | 40,359 synthesized, 46,116 routed, 6,660 um² | flow and sign-off (routed: taps, fill and decaps aside) |
+| scan | 8 chains, 7 on core_clk within 10% | 7 x 1,371 and 1 x 1,126 flops | 7 x 1,019 or 1,020 and 1 x 1,126 flops; every chain shifts | `make scan-sim` on the final netlist |
+| bus plan | each group in its window, each bus on its layers | 42 items pass | 30 items pass (no stations) | `make check-bus-plan`, final database |
+| coverage | 90% of lines and branches | passes | 100% of lines, 99.7% of branches | sign-off coverage check |
+| mutants | 85% of 30, 70% of 20 | passes | 30 of 30, 20 of 20 | sign-off mutants check |
+| power, static drop | 3% per rail | 132.26 mW at TT (every macro counted twice); drop within 3% | 130.78 mW at TT (the same way); drop within 3% | sign-off power and ir checks, `make power-breakdown` |
+| scan shift power | not specified | 18.58 mW (estimate, development run) | 17.44 mW (estimate) | `make power-scan`, TT, 100 MHz |
 
 ## Limits of these results
 
-Every target above is met in the release 1.0 run. What those figures do not
-show:
-
+- Release 1.1 is not signed off. Its candidate run failed sign-off's rebuilt
+  check, and a run that repeats its predecessor's layout has not been made.
+  Two runs of the same content differed from the clock tree stage on (one
+  M2 track apart at global route), and the step that does not repeat was
+  not found.
+- At `COST_WIDTH` 8 and 12, nine of the fourteen width runs stop 200 ns
+  after their first two-pass message, so most of their cases go unchecked
+  at those widths until the testbench's two-pass figure is renewed. The
+  lane unit bench runs width 8 in full.
 - Timing and power through the twenty macros rest on the kit's typical-only
   macro views, derated by 10% at every corner; those figures are estimates
   (integration notes, section Estimates).
-- Sign-off's 132.26 mW counts every macro twice, once in the kit's view and
-  once at the specification's 2 mW; the chip budget of about 51 mW on the
-  workload is an estimate from the power breakdown, not a run. Power in the
-  scan shift mode was not measured.
-- The margins are small: setup +5.7 ps at SS, hold +3.3 ps at FF.
+- Sign-off's power counts every macro twice, once in the kit's view and
+  once at the specification's 2 mW; about 49 mW on the workload is an
+  estimate from the power breakdown, not a run. Scan shift power rests on a
+  31-cycle window and on the macros' views.
+- The margins are small: setup +5.9 ps at SS and hold +0.9 ps at FF in
+  sign-off on the candidate run.
 - The hand-off models agree with the flat block's own timing, from which
   their derate offsets come, not with an independent extraction.
 - The scan shift simulation runs without delays: it shows each chain's
   connections, order, length and parity, and shift timing rests on static
   timing in the scan_shift mode; capture is not simulated (verification
   notes, section What is not covered).
-- The three bus stations stand within 25 um of the second cost stage and
-  carry the message almost no distance (bus plan, section The stations).
 
 ## Hand-off views
 
@@ -87,14 +119,17 @@ show:
 every cell and supply for LVS, SPEF at SS, TT and FF, the SDC of each mode,
 the LEF abstract and, for each mode and corner, a late and an early Liberty
 model that carry the block's derates and are timed at the slews of the
-SDC's drivers. The LEF and Liberty files in handoff/ were taken from the
-closing run of the fourth full pass; in the release 1.0 run sign-off's
-rebuilt check found them equal to the views that run built (13 of 13).
-`make handoff-check` reads the views back: the ports of the LEF and both
-netlists agree, and every model figure lies within 25 ps of the flat block
-(largest 18.5 ps, the scan inputs' setup at SS; release 1.0 run). `make
-handoff-check-bad` shows the read-back failing on a LEF with a pin removed
-and on a model written with driving cells (release 1.0 run).
+SDC's drivers. The LEF and Liberty files in handoff/ were copied by `make
+handoff-update` from the release 1.1 candidate run. In the release 1.0 run
+sign-off's rebuilt check found that release's views equal to the ones it
+built (13 of 13); the candidate run found none equal to views committed
+from an earlier run, for the reason above. `make handoff-check` reads the
+views back: the ports of the LEF and both netlists agree, and every model
+figure lies within 25 ps of the flat block (passed on the candidate run).
+`make handoff-check-bad` shows the read-back failing on a LEF with a pin
+removed and on a model written with driving cells (release 1.0 run). `make
+handoff-compare-lef` holds the built LEF's outline and pins to release
+1.0's.
 
 ## Tools
 
@@ -109,18 +144,19 @@ copied here. `make model` needs rumur and installs it with apt if missing.
 
 | command | what it does |
 |---|---|
-| `make test` | model tests, case check, the four-state reset check, the gate-level scripts' own tests, the lane's forced assertions, the source-drop and cost-width runs, and `signoff run --only lock,design,bench,mutants,coverage` |
+| `make test` | model tests, case check, the four-state reset check, the gate-level scripts' own tests, the lane's forced assertions, the source-drop and cost-width runs with the check of their listed miss, and `signoff run --only lock,design,bench,mutants,coverage` |
 | `make ci` | `make test`, then the flow through placement with the floorplan and bus plan checks and `signoff run --early` |
 | `make signoff` | every stage to GDS with the ECO round, the hand-off views, the project's own checks on the final layout (floorplan and scan targets, bus plan, scan shift simulation, latency on the netlist, four-state reset check, hand-off read-back), then the full `signoff run` |
 | `make bench` | the testbench's twelve runs under Verilator, for quick local use |
-| `make bench-extra`, `make lane-assert` | the source-drop runs, the bench at `COST_WIDTH` 8 and 12, and the lane's forced assertions |
+| `make bench-extra`, `make lane-assert` | the source-drop runs, the bench at `COST_WIDTH` 8 and 12 with their listed two-pass miss (`make bench-widths-negative` shows any other failure still failing them), and the lane's forced assertions |
 | `make coverage` | line and branch coverage of the RTL over the twelve runs, by the sign-off coverage check |
 | `make reset-xcheck` | the four-state reset check of the RTL in Icarus |
 | `make scan-sim GATE_NETLIST=...` | shifts patterns through all eight scan chains of a flow netlist in Icarus |
 | `make latency GATE_NETLIST=...` | the workload run on the RTL and on a flow netlist, and their latency figures side by side |
 | `make check-bus-plan CHECK_INPUT=...` | holds a placed or routed database to the bus plan |
 | `make handoff`, `make handoff-check` | the hand-off views (GDS, two netlists, SPEF per corner, SDC per mode, LEF and Liberty abstracts) from the final database, and their read-back |
-| `make power-breakdown`, `make latency-doc`, `make integration-tables` | the power table, doc/latency.rst and the measured tables of doc/integration.rst, from a final build and its sign-off run |
+| `make power-breakdown`, `make power-scan`, `make latency-doc`, `make integration-tables` | the power tables on the workload and in scan shift, doc/latency.rst and the measured tables of doc/integration.rst, from a final build and its sign-off run |
+| `make group-slack`, `make handoff-compare-lef` | the worst setup slack into each lane's register groups, and the built LEF's outline and pins against release 1.0's |
 | `make route-demand` | nets against tracks across the lane band and the pin channels, from the global route |
 | `make model` | the two Murphi models and their negative variants (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `grepair`, `route`, `eco`, `final` | the flow stages; each reruns only when the content of its inputs changes. `ROUTE_END_ITER` caps the detailed router, which otherwise runs to its own limit, and `FINAL_FROM=route` takes the final stage past the ECO round |
