@@ -164,4 +164,19 @@ Not checked
 
 The candidate is not signed off. A second clean-checkout run of the commit
 that carries this run's views was not made, so whether the layout repeats
-is open. The non-repeating step within the clock tree stage was not found.
+is open.
+
+After the run the clock tree stage was run twice more, at eight threads,
+from copies of this run's synthesis, floorplan and placement. The three
+databases all differ. Their logs agree line for line up to the detailed
+placement after hold repair (HPWL 472,377.7 um legalized in all three), and
+part at ``optimize_mirroring``::
+
+  this run      [INFO DPL-0020] Mirrored 15595 instances   HPWL after 467847.9 u
+  repeat a      [INFO DPL-0020] Mirrored 15594 instances   HPWL after 467847.6 u
+  repeat b      [INFO DPL-0020] Mirrored 15594 instances   HPWL after 467847.5 u
+
+So the mirroring step does not repeat from the same legal placement. The
+place stage runs it too, though its DEF came out the same in both 1.1 runs.
+Leaving the step out, or running it on one thread, is a flow change that
+needs a whole run and was not tried.

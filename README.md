@@ -91,8 +91,10 @@ the candidate run's figures). Runs are listed in [runs/](runs/runs.rst).
 - Release 1.1 is not signed off. Its candidate run failed sign-off's rebuilt
   check, and a run that repeats its predecessor's layout has not been made.
   Two runs of the same content differed from the clock tree stage on (one
-  M2 track apart at global route), and the step that does not repeat was
-  not found.
+  M2 track apart at global route). Two more runs of that stage from the same
+  placement show the mirroring step after its detailed placement giving a
+  different result each time (runs/ release 1.1 candidate record); the flow
+  has not been changed for it.
 - At `COST_WIDTH` 8 and 12, nine of the fourteen width runs stop 200 ns
   after their first two-pass message, so most of their cases go unchecked
   at those widths until the testbench's two-pass figure is renewed. The
