@@ -371,7 +371,9 @@ set cells_hold [count_cells]
 elapsed "hold repair"
 
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: from one input it flips a different set of cells
+# from run to run (15,595 and 15,594 of the same clock tree stage input), so
+# the layout would not repeat; its gain was about 1% of wire length.
 check_placement -verbose
 check_supplies
 elapsed detailed_placement

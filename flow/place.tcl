@@ -363,7 +363,9 @@ elapsed repair_design
 repair_timing -setup
 elapsed repair_timing
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: from one input it flips a different set of cells
+# from run to run (15,595 and 15,594 of the same clock tree stage input), so
+# the layout would not repeat; its gain was about 1% of wire length.
 check_placement -verbose
 elapsed detailed_placement
 check_supplies
