@@ -243,7 +243,18 @@ proc swap_capture_clocks {margin setup_margin} {
   }
   return $swapped
 }
-note "clock cells one flavor faster ahead of registers short of hold: [swap_capture_clocks 3.0 5.0]"
+# A faster clock path also launches the registers behind it earlier. In the
+# release 1.1 run the swaps that closed lane 1's intake registers (-20.0 ps at
+# FF before) took a scan hop launched from one of them, into a counter
+# register, below zero (-3.8 ps). Each further round takes the endpoints that
+# are short of hold then, up to three rounds.
+set capture_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  set changed [swap_capture_clocks 3.0 5.0]
+  if {$changed == 0} break
+  incr capture_swaps $changed
+}
+note "clock cells one flavor faster ahead of registers short of hold: $capture_swaps, rounds with swaps $round"
 
 # What a swap cannot mend stays for the record. A repair that adds cells
 # needs the router again, and the router takes the whole database again

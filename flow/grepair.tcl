@@ -118,6 +118,27 @@ check_placement
 check_supplies
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 elapsed "incremental global route"
+# Hold repair and legalization move loads, and the incremental route then
+# lengthens some nets: in a release 1.1 run a buffer driving 61 mux selects
+# reached 295 ps at its far loads here and 331 ps after detailed routing, over
+# the 320 ps limit, where the ECO's swaps cannot mend it. A second electrical
+# repair on the rerouted nets adds cells while that is still possible (a
+# trial on that database found two nets and added two buffers; running it
+# before hold repair instead missed them). One of its buffers sits on a long
+# reset-derived select and cost the cost valid ports 47 ps of setup in a
+# trial, so setup and hold repair follow it in the same round.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+elapsed "second repair_design"
+repair_timing -setup
+elapsed "second setup repair"
+repair_timing -hold -hold_margin 10
+elapsed "second hold repair"
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+elapsed "second incremental global route"
 write_db $out_dir/$design.odb
 
 # reports
