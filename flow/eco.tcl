@@ -256,6 +256,19 @@ for {set round 0} {$round < 3} {incr round} {
 }
 note "clock cells one flavor faster ahead of registers short of hold: $capture_swaps, rounds with swaps $round"
 
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints compute once when read, and the clock swaps above move it. In
+# the release 1.1 run this round saw +5.7 ps of setup, and the final stage,
+# reading the constraints afresh, +0.3 ps on cost0_ready to a queue entry's
+# clock gate (sign-off -1.0 ps). So the constraints and the parasitics are
+# read again, and the setup and hold swaps run once more on the new budgets.
+read_flow_constraints
+read_spef -corner slow $out_dir/before.spef
+read_spef -corner fast $out_dir/before.spef
+note "after the port budgets are computed again: setup SS WNS [format %.1f [setup_wns]] ps"
+note "cells one flavor faster on setup paths, second pass: [swap_setup_paths 5.0]"
+note "cells one flavor slower on hold paths, second pass: [swap_hold_paths 2.0 5.0]"
+
 # What a swap cannot mend stays for the record. A repair that adds cells
 # needs the router again, and the router takes the whole database again
 # whatever the change: after five buffers and 16 rerouted nets it reported
