@@ -317,3 +317,30 @@ until a run reaches routing.
      - 0 (router, after iteration 16; sign-off routing, drc and lvs pass)
      - 46,116 without taps, fill and decaps; 6,660 um2
      - 15_release_1_1_candidate
+   * - 40, release 1.1 without mirroring (commit 6c67d76), routed; floorplan to global repair repeated byte for byte in a second build
+     - final
+     - +4.8
+     - 0.0
+     - -3.8 (FF, scan hop); 16 pins over the slew limit
+     - 0
+     - 0 (router, after iteration 12)
+     - 46,424 without taps, fill and decaps; 6,680 um2
+     - 16_release_1_1_repeatable_flow
+   * - 41, development run of commit 3ea4424 (second global repair round, capture-clock swaps in rounds)
+     - final; hand-off views committed in 842f2a0; sign-off timing checks in its build: setup -1.0 ps at a port, port skew 23 of 504 registers over
+     - +0.3
+     - 0.0
+     - +3.4 (FF)
+     - 0
+     - 0 (router, after iteration 9)
+     - 46,481 without taps, fill and decaps; 6,684 um2
+     - 16_release_1_1_repeatable_flow
+   * - 42, same routed database; ECO round and final stage again with commit 3df5edc (port budgets read again after the clock swaps)
+     - final; hand-off views committed in ac5cc3b
+     - +5.7
+     - 0.0
+     - +2.4 (FF)
+     - 0
+     - 0 (router, after iteration 9)
+     - see run 41
+     - 16_release_1_1_repeatable_flow
