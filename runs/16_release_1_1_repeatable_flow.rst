@@ -128,6 +128,9 @@ violations after iteration 9 in 2,135 s (26.4 GB).
   after the ECO    setup SS +5.7 ps   hold SS +12.4 ps      hold FF +3.1 ps         no miss
   final stage      setup SS +0.3 ps   hold SS +18.3 ps      hold FF +3.4 ps         no miss
 
+.. image:: images/final_release_1_1_repeatable.png
+   :width: 100%
+
 The final stage's setup slack is 5.4 ps below the ECO's on the same
 routing; the final stage extracts again after fill. core_clk spread 294.0
 ps, clock slew at most 65.1 ps at SS; 46,481 cells (taps, fill and decaps
@@ -225,6 +228,14 @@ at eight threads):
      - +151.5 ps (global route, before global repair)
      - 9
      - not read
+   * - clock wires timed at 1.35 times M5's resistance and 1.15 times its capacitance (trial A)
+     - +82.9 ps (global route)
+     - 0
+     - not read
+   * - trial A, and leaves with late data-port registers fed one tree level up (trial C)
+     - +71.4 ps (global route)
+     - 0
+     - not read; global route setup -86.2 ps, hold FF -34.6 ps
 
 With 25 um the builder's spread at the clock tree stage fell from 245.7 to
 226.7 ps and global route's setup from -94.7 to -73.2 ps; with 15 um the
@@ -234,3 +245,33 @@ taken into the flow. The figure that sets the excess is the RC of the
 branch nets that carry many leaves over long wires, which the builder sees
 as about half of what routing gives; the fix belongs in the clock tree
 stage and has to be judged on global-route parasitics.
+
+Trial A takes its factors from the routed development run: the level-1
+branch net measured 6,586 ohm and 50 fF routed, about 22.6 ohm/um over
+some 290 um against M5's 19.3 ohm/um, and 14% more wire capacitance than
+its placement estimate (43.8 fF). With those factors the builder and the
+stage's own steps bounded the tree's internal edges (no clock buffer input
+over 150 ps at global route, 17 before), but the port registers stayed
+late. Trial C added a step after the far-sink buffers: each leaf that
+feeds a register on a sym, cost or ahb_ port's path and arrives more than
+25 ps after the register mean takes its feed one level up the tree, a
+level a round. On placement estimates it found the latest of 84 such
+registers at +25.4 ps and moved 4 leaves (+21.3 ps after); on global-route
+parasitics the same registers stood at up to +71.4 ps. A first version
+that also counted the scan and reset ports took 7,139 registers as port
+registers and moved 16 leaves; its global route figures were lost when a
+second run was started in the same build folder. The 84 registers are
+fewer than the 504 that sign-off counts as port registers; the path search
+that found them (one path to each endpoint from the inputs, 64 to each
+output) was not checked against sign-off's list.
+
+So the placement estimate misses about 45 ps of the west leaves' delay
+even with the correlated wire RC. Where global route lays those clock
+wires was not read. In the layout picture above, the tree's centre (x 176
+um) lies in the lanes' macro rows, and a wire to the west port registers
+(x 62 to 92 um, in the gap before the saved store) crosses those rows or
+the band between them, the block's busiest routing; a detour there would
+explain the difference, but that is a reading of the picture, not a
+measurement. Neither trial is in the flow: the port
+skew stays pending, and the next step is to read the west leaves' global
+routes and to judge a fix on global-route parasitics before routing.
