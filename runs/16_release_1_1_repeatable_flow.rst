@@ -253,7 +253,7 @@ its placement estimate (43.8 fF). With those factors the builder and the
 stage's own steps bounded the tree's internal edges (no clock buffer input
 over 150 ps at global route, 17 before), but the port registers stayed
 late. Trial C added a step after the far-sink buffers: each leaf that
-feeds a register on a sym, cost or ahb_ port's path and arrives more than
+feeds a register on the path of a ``sym``, ``cost`` or ``ahb_`` port and arrives more than
 25 ps after the register mean takes its feed one level up the tree, a
 level a round. On placement estimates it found the latest of 84 such
 registers at +25.4 ps and moved 4 leaves (+21.3 ps after); on global-route
