@@ -257,7 +257,9 @@ feeds a register on the path of a ``sym``, ``cost`` or ``ahb_`` port and arrives
 25 ps after the register mean takes its feed one level up the tree, a
 level a round. On placement estimates it found the latest of 84 such
 registers at +25.4 ps and moved 4 leaves (+21.3 ps after); on global-route
-parasitics the same registers stood at up to +71.4 ps. A first version
+parasitics the ten west port registers that the script reads (intake
+ready and credit, ``event_accepted``, ``credit_return``, ``lane_open``)
+stood at up to +71.4 ps. A first version
 that also counted the scan and reset ports took 7,139 registers as port
 registers and moved 16 leaves; its global route figures were lost when a
 second run was started in the same build folder. The 84 registers are
