@@ -277,3 +277,68 @@ explain the difference, but that is a reading of the picture, not a
 measurement. Neither trial is in the flow: the port
 skew stays pending, and the next step is to read the west leaves' global
 routes and to judge a fix on global-route parasitics before routing.
+
+Port register clocks on global-route parasitics (commit 3449f88)
+----------------------------------------------------------------
+
+Since only global-route parasitics show the lateness, the fix is judged
+there. The global route stage now finds the core_clk registers on the
+paths of the data ports (``sym``, ``cost`` and ``ahb_``; 84 found, fewer
+than sign-off's 504, as above), and each leaf buffer whose such registers
+arrive more than 25 ps after the registers' mean takes its feed one tree
+level up, with an incremental global route after each round, for up to
+three rounds; a leaf goes back, for good, where that brings one of them
+more than 40 ps ahead of the mean.
+
+A first test on the development run's global route database, outside the
+flow, moved 8 leaves one level and gave +15.5 ps at the latest. Inside the
+stage the same 8 leaves gave +69.5, +77.2 and +28.7 ps after rounds 0, 1
+and 2, so they now hang three levels up; why one level gave different
+figures in the two sessions was not found (the first read the stage's
+saved database, the second worked in the routing session). The stage's
+report::
+
+  port registers at SS on global-route parasitics: 84, -10.5 to +135.8 ps from the registers' mean before, -9.2 to +28.7 after 24 leaves went one level up
+
+Global route before repair: setup SS -120.8 ps (-94.7 ps before the
+change), hold FF -46.9 ps. After global repair: setup SS +1.8 ps, hold SS
++18.3 ps, hold FF +10.0 ps, no slew, capacitance or fanout miss (the two
+clock leaf inputs over the limit are gone).
+
+Development run of commit 3449f88
+---------------------------------
+
+From global route on, with the port register step. The router reached
+zero violations after iteration 19 in 3,157 s (iteration 9 and 2,135 s
+before), with 1,454 violations after iteration 3 against 675.
+
+::
+
+  before the ECO   setup SS -16.3 ps (3)   hold SS -7.5 ps (10)   hold FF -20.4 ps (44)
+  swaps            59 setup, 46 hold, 3 slew drivers, 36 clock cells (three rounds); none in the second pass
+  final stage      setup SS +6.9 ps        hold SS +14.9 ps       hold FF +3.2 ps        no slew, capacitance or fanout miss
+
+core_clk spread 251.4 ps (294.0 before), clock slew at most 64.7 ps at SS;
+46,676 cells (taps, fill and decaps aside), 6,698 um².
+
+.. image:: images/final_release_1_1_port_clocks.png
+   :width: 100%
+
+``signoff run --only timing`` in that build (not a sign-off; the other
+groups were not run on it): slack 42 of 42 (setup +6.9 ps, hold +3.2 ps),
+electrical, parasitics, corners, constrained, exceptions and sdc pass, and
+clocks passes every item; its only failure was the pending row itself
+("nothing fails under the pending row ... remove the row"), which is now
+removed. Port skew, core_clk::
+
+  func/SS  0.060514 ns (at most 0.0625), u_lane1.lane_open$_DFF_P_/CLK at 0.3626, mean 0.4231; 0 of 504 port registers over
+  func/TT  0.037655 ns, u_core_reset.stage2$_DFF_PN0_/CLK at 0.349, mean 0.3113
+  func/FF  0.037103 ns, u_core_reset.stage2$_DFF_PN0_/CLK at 0.2859, mean 0.2488
+
+The margin at SS is 2.0 ps, on the early side: ``lane_open`` of lane 1
+hangs on one of the leaves that went three levels up. The step's window
+(25 ps late, 40 ps early on global-route parasitics) does not bound the
+early side at sign-off's 62.5 ps tightly enough for a second run to be
+sure of passing. The hand-off views of this run are committed with this
+record. No clean-checkout run of this flow has been made, and the
+project's own checks were not run on this build.

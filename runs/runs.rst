@@ -344,3 +344,12 @@ until a run reaches routing.
      - 0 (router, after iteration 9)
      - see run 41
      - 16_release_1_1_repeatable_flow
+   * - 43, commit 3449f88: port register clocks moved up the tree at global route; routed, ECO round, final
+     - final; sign-off timing checks in its build pass (port skew 60.5 of 62.5 ps at SS); hand-off views committed
+     - +6.9
+     - 0.0
+     - +3.2 (FF)
+     - 0
+     - 0 (router, after iteration 19)
+     - 46,676 without taps, fill and decaps; 6,698 um2
+     - 16_release_1_1_repeatable_flow

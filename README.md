@@ -17,7 +17,7 @@ macros.
 |---|---|---|---|
 | 1.0, released | 996fa3d | SIGNOFF PASS in func and scan_shift, every project check passing; `signoff run --release` SIGNOFF PASS | release 1.0 run (runs/ release 1.0 record) |
 | 1.1, candidate | 9f87892 | not signed off: SIGNOFF FAIL on the rebuilt check alone, every project check passing | release 1.1 candidate run (runs/ release 1.1 candidate record) |
-| 1.1, flow after the candidate | ac5cc3b | no clean-checkout run; sign-off's timing checks on its development run fail port skew | development run (runs/ release 1.1 repeatable flow record) |
+| 1.1, flow after the candidate | this commit's flow and views | no clean-checkout run; sign-off's timing checks on its development run pass (port skew with 2.0 ps to spare); other sign-off groups and the project's checks not run on it | development run of 3449f88 (runs/ release 1.1 repeatable flow record) |
 
 **Release 1.0 is commit 996fa3d**, and a clean checkout of it builds the
 released block. One `make signoff SIGNOFF_ARGS=--record` on that checkout
@@ -33,27 +33,29 @@ leaves at 6 cycles instead of 9, and the queue holds 8 messages instead of
 pins equal release 1.0's (`make handoff-compare-lef`). Its clean-checkout
 run passed every check but rebuilt: the clock tree stage did not repeat
 from the same placement. The flow has changed since (next paragraph), and
-two items stand in signoff/pending:
+one item stands in signoff/pending:
 
 - `bench-widths`: at `COST_WIDTH` 8 and 12 a two-pass message takes 7
   cycles, and the testbench still expects release 1.0's 10. The nine width
   runs that check latency fail on that line alone and stop early
   (verification notes, section Cost generator below 16).
-- `cdf_emulator:clocks:port_skew/*`: on the development run of the changed
-  flow, 23 of 504 port registers (the lanes' intake, credit and ready
-  registers at the west pins) are clocked 112 to 128 ps after the mean,
-  where 62.5 ps is allowed; they hang on leaves of a register tree branch
-  whose far inputs see 287 to 294 ps edges when routed.
 
 After the candidate run the flow was changed so that it repeats: the
 mirroring step is left out (two runs then gave byte-identical databases
 from floorplan through global repair), global repair makes a second round
 after its incremental route (a net that no swap could mend had been left
 over the slew limit), and the ECO round takes its capture-clock swaps in
-rounds and reads the port budgets again after them. The hand-off views at
-commit ac5cc3b come from that development run; no clean-checkout run of
-the changed flow has been made, so whether it rebuilds them is open
-(runs/ release 1.1 repeatable flow record).
+rounds and reads the port budgets again after them. That flow's
+development run failed sign-off's port skew check (23 of 504 port
+registers clocked up to 127.8 ps after the mean, 62.5 ps allowed), which
+placement estimates did not show; the global route stage now moves the
+leaves that clock late port registers up the tree, judged on global-route
+parasitics. On its development run, sign-off's timing checks pass (setup
++6.9 ps, hold +3.2 ps, port skew 60.5 ps at SS). The hand-off views in
+handoff/ come from that run. No clean-checkout run of the changed flow has
+been made, so whether it rebuilds them, and the other sign-off groups and
+project checks on it, are open (runs/ release 1.1 repeatable flow
+record).
 
 The figures below come from the release 1.0 run and from the release 1.1
 candidate run of 9f87892, not from the changed flow.
@@ -104,9 +106,10 @@ the candidate run's figures). Runs are listed in [runs/](runs/runs.rst).
 - Release 1.1 is not signed off. Its candidate run failed sign-off's rebuilt
   check because the mirroring step did not repeat (runs/ release 1.1
   candidate record). The flow without it repeated byte for byte through
-  global repair in two builds; the detailed route and later stages ran once,
-  and the changed flow's development run fails sign-off's port skew check
-  (runs/ release 1.1 repeatable flow record).
+  global repair in two builds; the detailed route and later stages ran once.
+  The latest flow's development run passes sign-off's timing checks, with
+  2.0 ps to spare on port skew at SS, but no other sign-off group and no
+  project check ran on it (runs/ release 1.1 repeatable flow record).
 - At `COST_WIDTH` 8 and 12, nine of the fourteen width runs stop 200 ns
   after their first two-pass message, so most of their cases go unchecked
   at those widths until the testbench's two-pass figure is renewed. The
@@ -134,8 +137,8 @@ every cell and supply for LVS, SPEF at SS, TT and FF, the SDC of each mode,
 the LEF abstract and, for each mode and corner, a late and an early Liberty
 model that carry the block's derates and are timed at the slews of the
 SDC's drivers. The LEF and Liberty files in handoff/ were copied by `make
-handoff-update` from the development run of the changed flow (commit
-ac5cc3b), whose sign-off timing fails port skew. In the release 1.0 run
+handoff-update` from the development run of commit 3449f88's flow, whose
+sign-off timing checks pass; no clean-checkout run has rebuilt them. In the release 1.0 run
 sign-off's rebuilt check found that release's views equal to the ones it
 built (13 of 13); the release 1.1 candidate run found none equal to views
 committed from an earlier run, for the reason above. `make handoff-check` reads the
