@@ -340,5 +340,11 @@ hangs on one of the leaves that went three levels up. The step's window
 (25 ps late, 40 ps early on global-route parasitics) does not bound the
 early side at sign-off's 62.5 ps tightly enough for a second run to be
 sure of passing. The hand-off views of this run are committed with this
-record. No clean-checkout run of this flow has been made, and the
-project's own checks were not run on this build.
+record. No clean-checkout run of this flow has been made.
+
+``make own-checks`` on this build afterwards: all six passed (reset
+x-check; floorplan check on the final database, 48.0% at the floorplan and
+50.8% after placement in the fixed outline; bus plan check; scan shift
+simulation on the final netlist; latency on RTL and final netlist; hand-off
+read-back, 8 of 8 steps). Sign-off's other groups (function, layout, power,
+decks and the rest) were not run on this build.

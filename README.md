@@ -17,7 +17,7 @@ macros.
 |---|---|---|---|
 | 1.0, released | 996fa3d | SIGNOFF PASS in func and scan_shift, every project check passing; `signoff run --release` SIGNOFF PASS | release 1.0 run (runs/ release 1.0 record) |
 | 1.1, candidate | 9f87892 | not signed off: SIGNOFF FAIL on the rebuilt check alone, every project check passing | release 1.1 candidate run (runs/ release 1.1 candidate record) |
-| 1.1, flow after the candidate | this commit's flow and views | no clean-checkout run; sign-off's timing checks on its development run pass (port skew with 2.0 ps to spare); other sign-off groups and the project's checks not run on it | development run of 3449f88 (runs/ release 1.1 repeatable flow record) |
+| 1.1, flow after the candidate | this commit's flow and views | no clean-checkout run; on its development run sign-off's timing checks pass (port skew with 2.0 ps to spare) and every project check passes; other sign-off groups not run on it | development run of 3449f88 (runs/ release 1.1 repeatable flow record) |
 
 **Release 1.0 is commit 996fa3d**, and a clean checkout of it builds the
 released block. One `make signoff SIGNOFF_ARGS=--record` on that checkout
@@ -53,9 +53,9 @@ leaves that clock late port registers up the tree, judged on global-route
 parasitics. On its development run, sign-off's timing checks pass (setup
 +6.9 ps, hold +3.2 ps, port skew 60.5 ps at SS). The hand-off views in
 handoff/ come from that run. No clean-checkout run of the changed flow has
-been made, so whether it rebuilds them, and the other sign-off groups and
-project checks on it, are open (runs/ release 1.1 repeatable flow
-record).
+been made, so whether it rebuilds them, and the other sign-off groups on
+it, are open; the project's own checks all passed on that run's build
+(runs/ release 1.1 repeatable flow record).
 
 The figures below come from the release 1.0 run and from the release 1.1
 candidate run of 9f87892, not from the changed flow.
@@ -108,8 +108,9 @@ the candidate run's figures). Runs are listed in [runs/](runs/runs.rst).
   candidate record). The flow without it repeated byte for byte through
   global repair in two builds; the detailed route and later stages ran once.
   The latest flow's development run passes sign-off's timing checks, with
-  2.0 ps to spare on port skew at SS, but no other sign-off group and no
-  project check ran on it (runs/ release 1.1 repeatable flow record).
+  2.0 ps to spare on port skew at SS, and the project's own checks, but no
+  other sign-off group ran on it (runs/ release 1.1 repeatable flow
+  record).
 - At `COST_WIDTH` 8 and 12, nine of the fourteen width runs stop 200 ns
   after their first two-pass message, so most of their cases go unchecked
   at those widths until the testbench's two-pass figure is renewed. The
