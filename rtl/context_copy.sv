@@ -75,9 +75,9 @@ module context_copy
   localparam logic [1:0] ResultOk = 2'd0;
   localparam logic [1:0] ResultRefused = 2'd1;
 
-  // count fields cleared by a load
-  localparam logic [63:0] SmallCountMask = ~(64'((1 << CountBits) - 1) << SmallCountLsb);
-  localparam logic [255:0] LargeCountMask = ~(256'((1 << CountBits) - 1) << LargeCountLsb);
+  // A load keeps the probabilities alone, and clears the count and the unused bits above it.
+  localparam logic [63:0] SmallLoadMask = (64'(1) << SmallCountLsb) - 64'(1);
+  localparam logic [255:0] LargeLoadMask = (256'(1) << LargeCountLsb) - 256'(1);
 
   typedef enum logic [2:0] {
     Idle,
@@ -145,8 +145,8 @@ module context_copy
   logic         data_clock;
   logic [127:0] data_small;
   logic [255:0] data_large;
-  logic [63:0]  small_count_mask;
-  logic [255:0] large_count_mask;
+  logic [63:0]  small_load_mask;
+  logic [255:0] large_load_mask;
   logic [127:0] small_from_store;
   logic [255:0] large_from_store;
   logic [127:0] small_from_lane_0;
@@ -414,10 +414,10 @@ module context_copy
   assign store_large_write_data = data_large;
 
   // data register sources
-  assign small_count_mask = job_load ? SmallCountMask : '1;
-  assign large_count_mask = job_load ? LargeCountMask : '1;
-  assign small_from_store = store_small_read_data & {small_count_mask, small_count_mask};
-  assign large_from_store = store_large_read_data & large_count_mask;
+  assign small_load_mask = job_load ? SmallLoadMask : '1;
+  assign large_load_mask = job_load ? LargeLoadMask : '1;
+  assign small_from_store = store_small_read_data & {small_load_mask, small_load_mask};
+  assign large_from_store = store_large_read_data & large_load_mask;
   assign small_from_lane_0 = stage1_step[0] ? save_small_data_0[255:128] : save_small_data_0[127:0];
   assign small_from_lane_1 = stage1_step[0] ? save_small_data_1[255:128] : save_small_data_1[127:0];
   assign source_store = job_load || job_read;
@@ -483,14 +483,15 @@ module context_copy
   assign command_result = (quick_done && quick_refused) ? ResultRefused : ResultOk;
 
   // Lane levels are registered ahead of the bridge's synchronizers. A host job replies two cycles after
-  // its last status change, so the fabric side never sees the reply before the new status.
+  // its last status change, so the fabric side never sees the reply before the new status. A lane
+  // reads as open from its frame load to its last tile, its tile reloads included.
   logic [5:0] lane_status;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_status <= '0;
     end else begin
-      lane_status <= {protocol_error, holds_update, lane_open};
+      lane_status <= {protocol_error, holds_update, lane_open | reload_request};
     end
   end
 

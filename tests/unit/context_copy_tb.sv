@@ -448,13 +448,15 @@ module context_copy_tb;
     return word;
   endfunction
 
-  function automatic logic [63:0] count_cleared_small(logic [63:0] word);
-    word[50:45] = 6'd0;
+  // A load keeps the probabilities and clears the count and the unused bits (interface
+  // specification, Contexts): bits [63:45] of a four-symbol word, [255:225] of a sixteen-symbol one.
+  function automatic logic [63:0] load_cleared_small(logic [63:0] word);
+    word[63:45] = '0;
     return word;
   endfunction
 
-  function automatic logic [255:0] count_cleared_large(logic [255:0] word);
-    word[230:225] = 6'd0;
+  function automatic logic [255:0] load_cleared_large(logic [255:0] word);
+    word[255:225] = '0;
     return word;
   endfunction
 
@@ -534,14 +536,14 @@ module context_copy_tb;
     int bad;
     bad = 0;
     for (int i = 0; i < 512; i++) begin
-      if (lane == 0 && u_lane0.small_store[i] !== count_cleared_small(saved_small[i])) bad++;
-      if (lane == 1 && u_lane1.small_store[i] !== count_cleared_small(saved_small[i])) bad++;
+      if (lane == 0 && u_lane0.small_store[i] !== load_cleared_small(saved_small[i])) bad++;
+      if (lane == 1 && u_lane1.small_store[i] !== load_cleared_small(saved_small[i])) bad++;
     end
     for (int i = 0; i < 128; i++) begin
-      if (lane == 0 && u_lane0.large_store[i] !== count_cleared_large(saved_large[i])) bad++;
-      if (lane == 1 && u_lane1.large_store[i] !== count_cleared_large(saved_large[i])) bad++;
+      if (lane == 0 && u_lane0.large_store[i] !== load_cleared_large(saved_large[i])) bad++;
+      if (lane == 1 && u_lane1.large_store[i] !== load_cleared_large(saved_large[i])) bad++;
     end
-    check(bad == 0, $sformatf("%s: lane %0d holds the saved context with counts cleared (%0d arrays differ)", what, lane, bad));
+    check(bad == 0, $sformatf("%s: lane %0d holds the saved probabilities, count and unused bits cleared (%0d arrays differ)", what, lane, bad));
   endtask
 
   task automatic check_saved_store(input string what);
@@ -575,6 +577,10 @@ module context_copy_tb;
     int first_count;
     int start_cycle;
     int writes_before;
+    int reload_cycles;
+    int status_closed;
+    logic [63:0] probe_small;
+    logic [255:0] probe_large;
     bit finished;
 
     failures = 0;
@@ -769,6 +775,22 @@ module context_copy_tb;
     check(finished && done_result == 2'd0, "early frame start done");
     check(lane_open == 2'b11, "early frame start opened both lanes");
 
+    // STATUS shows a lane open through its tile reload; lane 1's stub drops lane_open meanwhile,
+    // as the lane does in its reloading state
+    lane_action(1, ActTileEnd, 3);
+    reload_cycles = 0;
+    status_closed = 0;
+    while (!open_lane[1] && reload_cycles < 2000) begin
+      if (!core_status[2]) status_closed++;
+      check(!lane_open[1] && reload_request[1], "lane 1 reloading with lane_open low");
+      @(negedge clk);
+      reload_cycles++;
+    end
+    idle_cycles(2);
+    if (!core_status[2]) status_closed++;
+    check(reload_cycles > 200 && reload_cycles < 2000, $sformatf("lane 1 reload ran (%0d cycles)", reload_cycles));
+    check(status_closed == 0, $sformatf("STATUS lane 1 open through its reload (read closed in %0d cycles)", status_closed));
+
     // frame end with update enable and no update tile skips the save
     lane_action(0, ActClose, 0);
     lane_action(1, ActClose, 0);
@@ -783,6 +805,32 @@ module context_copy_tb;
     check(lane_open == 2'b00, "no lane opened");
     lane_action(0, ActClose, 0);
     run_command(OpFrameEnd, 28'h000, '0, '0, 2'd0, "frame end");
+
+    // A load clears the unused bits, so a save of arrays that the lane never updated writes them
+    // back as zero: arrays 231 and 585 are written with every unused bit set.
+    probe_small = table_small(231, 5);
+    probe_large = table_large(73, 5);
+    saved_small[231] = {13'h1FFF, 6'd21, probe_small[44:0]};
+    run_command(OpTableWrite, '0, 10'd231, {192'd0, saved_small[231]}, 2'd0, "table write 231 with unused bits");
+    saved_large[585 - 512] = {25'h1FF_FFFF, 6'd33, probe_large[224:0]};
+    run_command(OpTableWrite, '0, 10'd585, saved_large[585 - 512], 2'd0, "table write 585 with unused bits");
+    run_command(OpFrameStart, 28'h010, '0, '0, 2'd0, "frame start lane 0 for a save");
+    check_lane_loaded(0, "frame start lane 0 for a save");
+    lane_action(0, ActClose, 1);
+    run_command(OpFrameEnd, 28'h100, '0, '0, 2'd0, "frame end saving lane 0");
+    for (int i = 0; i < 512; i++) begin
+      saved_small[i] = load_cleared_small(saved_small[i]);
+    end
+    for (int i = 0; i < 128; i++) begin
+      saved_large[i] = load_cleared_large(saved_large[i]);
+    end
+    check_saved_store("save of a loaded lane");
+    run_command(OpTableRead, '0, 10'd231, '0, 2'd0, "table read 231 after the save");
+    check(done_reply[63:45] == '0 && done_reply[44:0] == probe_small[44:0],
+          $sformatf("array 231 after the save: unused and count zero, probabilities kept (%016h)", done_reply[63:0]));
+    run_command(OpTableRead, '0, 10'd585, '0, 2'd0, "table read 585 after the save");
+    check(done_reply[255:225] == '0 && done_reply[224:0] == probe_large[224:0],
+          "array 585 after the save: unused and count zero, probabilities kept");
 
     // core reset in the middle of a load leaves no job behind
     first_count = done_count;
