@@ -572,7 +572,8 @@ and transferred at edge 6.
      - message transferred
 
 The latency of every symbol on a single-pass array is at most 10 when
-``cost*_ready`` has been high since the message could first be offered. The
+``cost*_ready`` has been high at every edge from the symbol's acceptance to
+its message's transfer. The
 design gives 6 (9 in release 1.0, whose three bus stations took edges 5 to
 7). A tile's first symbol is only accepted once its lane is
 loaded, so the bound holds for it too. Time spent waiting with ready low is
@@ -625,7 +626,9 @@ bits read as zero and ignore writes.
      - 0
      - [3:0] op, [8] lane 0 enable, [9] lane 1 enable (FRAME_START), [12]
        update enable (FRAME_END). A write posts a command. A read returns
-       the last accepted command's fields.
+       the last accepted command's fields. A read whose address phase ends
+       with the data phase of an accepted COMMAND write returns the new
+       fields.
    * - 0x008
      - ARRAY
      - RW
@@ -734,6 +737,10 @@ the wait leaves no flag in the new frame.
      - FRAME_START jobs begun [15:0], FRAME_END jobs ended [31:16]
    * - COUNTER7
      - protocol errors, lane 0 [15:0], lane 1 [31:16]
+
+A symbol's events are counted at the second ``core_clk`` edge after its
+acceptance (an invalid symbol at the third), and a message at the second
+edge after its transfer.
 
 AHB responses
 ~~~~~~~~~~~~~
@@ -1008,9 +1015,10 @@ answers again.
 A command in its handshake is either run once to its end by the core or not
 run at all, and its result is discarded. The holding register has no reset,
 so a command that the core takes during or after the fabric reset is the one
-that was written. After the fabric logic leaves reset, BUSY reads 1 for
-seven ``fabric_clk`` cycles, and for as long as the core still runs a command
-taken before the reset (a frame command may still be waiting for the
+that was written. After the fabric logic leaves reset, BUSY reads 1 in every
+read whose address phase ends at the third to the ninth ``fabric_clk`` edge
+after the release, and for as long as the core still runs a command taken
+before the reset (a frame command may still be waiting for the
 lanes). A new command therefore never meets the old one. The host cannot
 tell whether the interrupted command ran. It reads STATUS, and for a table
 it repeats the TABLE_WRITE.
