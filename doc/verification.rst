@@ -157,9 +157,30 @@ Runs outside the sign-off bench
 -------------------------------
 
 The sign-off bench check takes at most twelve runs, and design.json already
-lists twelve. The runs below therefore have targets of their own. Together
-they build three more simulators and take nearly three minutes on three
-cores, more than ``make test`` should grow by, so they are not part of it.
+lists twelve. The runs below therefore have targets of their own, and
+``make test`` runs each of them.
+
+Context copy unit bench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make core-unit`` runs ``context_copy`` with the saved store, the counters
+and two behavioural lanes. Among its checks, two hold rules of the interface
+specification that the top-level bench does not reach:
+
+* Contexts: every load into a lane keeps the probabilities and clears the
+  count and the unused bits. Each load of a lane is compared with the saved
+  words with bits [63:45] or [255:225] cleared, and arrays 231 and 585,
+  written with every unused bit set, are saved back from a lane that never
+  updated them and read with TABLE_READ: their unused bits and count read 0.
+* Registers, STATUS bits [4] and [5]: a lane stays open during its tile
+  reloads. The second behavioural lane drops its ``lane_open`` while it
+  reloads, as ``cdf_lane`` does in its reloading state, and the bench reads
+  the lane's status level in every cycle of a reload.
+
+On the ``context_copy.sv`` of commit 65d7f59, before the mend of commit
+db930fa, the bench fails nine checks: 639 arrays differ on each load, the
+status level reads closed for 262 cycles of the reload, and arrays 231 and
+585 come back with their unused bits.
 
 Forced accesses in the lane unit bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,20 +257,11 @@ transferred exactly ``TwoPassLatency`` cycles after acceptance. The latency
 bound of 10 cycles is checked on every single-pass symbol. In the workload
 run every cycle of the steady window must take a symbol or be such a bubble.
 
-The bench's ``TwoPassLatency`` is 10, the figure of release 1.0, whose
-three bus stations took edges 5 to 7. Release 1.1 transfers a two-pass
-message at edge 7, so each run that checks latency fails on its first
-two-pass message with "two-pass latency 7 cycles, not 10" and stops 200 ns
-later, or after five such lines. The miss is listed under ``bench-widths``
-in signoff/pending with that figure. ``make bench-widths`` reads the figure
-from the row and passes a run only when it passes, or when every failing
-line it prints is that two-pass line with exactly the listed figure
-(``scripts/bench_verdict.py``). Any other failure, a tool error or a
-time-out still fails the target, and ``make bench-widths-negative`` shows a
-message miss beside the listed lines failing it. Until the bench's constant
-is renewed, the nine runs that check latency are cut short at both widths,
-so at widths 8 and 12 only the three backpressure and two source_drops runs
-check their whole case. The lane unit bench runs width 8 in full.
+The bench's ``TwoPassLatency`` is 7: a two-pass message takes one
+generator pass more than the single-pass 6 cycles and is transferred at
+edge 7 (plan, Latency). ``make bench-widths`` passes a run only as ``make
+bench`` does, on BENCH PASS with no failing line, and every run at both
+widths checks its whole case.
 
 .. list-table::
    :header-rows: 1
@@ -262,21 +274,20 @@ check their whole case. The lane unit bench runs width 8 in full.
      - ``lane_symbols_per_cycle``
    * - 8
      - 14 of 14
-     - 9
-     - 10
-     - 0.6657
+     - 6
+     - 7
+     - 0.6653
    * - 12
      - 14 of 14
-     - 9
-     - 10
-     - 0.6657
+     - 6
+     - 7
+     - 0.6653
 
-The figures are those of the workload run, on the RTL of commit 8443e07
-(release 1.0's pipeline). On the release 1.1 RTL the workload run at both
-widths stops at its fifth two-pass message (7 cycles each), so it prints no
-figures. Five runs pass and nine fail only on the listed line at each width.
-About half of its symbols are on sixteen-symbol arrays, so the slower lane
-takes 1,993 symbols with 982 bubbles in 2,975 cycles. The same bench, told
+The figures are those of the workload run in ``make test``, on the RTL of
+commit db930fa with the testbench's ``TwoPassLatency`` of 7; each lane
+transferred about 1,000 two-pass messages (1,005 on lane 0, 985 on lane 1),
+each at 7 cycles. About half of the symbols are on sixteen-symbol arrays,
+so the slower lane takes 1,994 symbols with 1,003 bubbles in 2,997 cycles. The same bench, told
 that the width is 8 while the design keeps 16, fails the workload and
 saturation runs with "ready high in the cycle after a two-pass symbol".
 

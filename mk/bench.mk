@@ -53,7 +53,7 @@ verilator $(BENCH_FLAGS) $(2) --top-module $(BENCH_TOP) -Mdir $(1) $(BENCH_INC) 
   || { grep -A4 '%Error' $(1)/../build.log | head -60; exit 1; }
 endef
 
-.PHONY: bench bench-sources bench-widths bench-extra bench-widths-negative
+.PHONY: bench bench-sources bench-widths bench-extra
 bench: $(BENCH_BINARY)
 	$(call BENCH_RUN_ALL,$(BENCH_BINARY),$(BENCH_BUILD)/logs,$(BENCH_RUNS))
 
@@ -69,48 +69,9 @@ $(BENCH_BINARY): design.json mk/bench.mk $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS
 
 .PRECIOUS: $(BUILD)/tb-width%/obj/V$(BENCH_TOP)
 
-# The two-pass latency figure listed under bench-widths in signoff/pending, if any. A run
-# at these widths then passes when it passes, or when its only failures are two-pass latency
-# lines with exactly that figure (scripts/bench_verdict.py).
-BENCH_TWO_PASS_LISTED := $(shell sed -n 's/^bench-widths .*two-pass latency \([0-9][0-9]*\) cycles.*/\1/p' signoff/pending)
-
-# $(1) bench binary, $(2) log folder, $(3) runs separated by '|'
-define BENCH_RUN_WIDTH
-mkdir -p $(2); passed=0; listed=0; failed=0; \
-IFS='|' read -ra runs <<< '$(3)'; \
-for run in "$${runs[@]}"; do \
-  name=$$(echo "$$run" | sed 's/^ *+//; s/ *+/,/g; s|/|_|g'); \
-  log=$(2)/$$name.log; \
-  start=$$(date +%s%N); \
-  timeout 120 $(1) +verilator+quiet +verilator+seed+$(BENCH_SEED) $$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-  status=$$?; \
-  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-  result=$$(python3 scripts/bench_verdict.py $$log $$status $(if $(BENCH_TWO_PASS_LISTED),--two-pass-listed $(BENCH_TWO_PASS_LISTED))); \
-  case "$$result" in PASS*) passed=$$((passed + 1));; LISTED*) listed=$$((listed + 1));; *) failed=$$((failed + 1));; esac; \
-  printf '%-6s %-28s %6d ms  %s\n' "$${result%% *}" "$$name" $$milliseconds "$${result#* }"; \
-done; \
-echo "$$passed passed, $$listed failed only on the listed two-pass latency, $$failed failed"; test $$failed -eq 0
-endef
-
 # Every design.json run and every extra run again, on a bench built with the narrower generator
 bench-width-%: $(BUILD)/tb-width%/obj/V$(BENCH_TOP)
-	@$(call BENCH_RUN_WIDTH,$<,$(BUILD)/tb-width$*/logs,$(BENCH_RUNS)|$(BENCH_EXTRA_RUNS))
-
-# The workload run at width 8 on a copy of its case with lane 0's first expected message
-# changed: a message miss next to the listed two-pass lines must still fail the run.
-bench-widths-negative: $(BUILD)/tb-width8/obj/V$(BENCH_TOP)
-	@rm -rf $(BUILD)/tb-negative && mkdir -p $(BUILD)/tb-negative/case
-	cp tests/cases/workload/* $(BUILD)/tb-negative/case/
-	sed -i '1s/^./f/' $(BUILD)/tb-negative/case/lane0_messages.hex
-	@! cmp -s tests/cases/workload/lane0_messages.hex $(BUILD)/tb-negative/case/lane0_messages.hex
-	@{ $(call BENCH_RUN_WIDTH,$<,$(BUILD)/tb-negative/logs,+test=workload +case=$(BUILD)/tb-negative/case); } \
-	  > $(BUILD)/tb-negative/result.txt 2>&1; echo "exit $$?" >> $(BUILD)/tb-negative/result.txt
-	@cat $(BUILD)/tb-negative/result.txt
-	@grep -q '^FAIL .* BENCH FAIL at ' $(BUILD)/tb-negative/result.txt && grep -qx 'exit 1' $(BUILD)/tb-negative/result.txt \
-	  || { echo "bench-widths-negative: the run with a message miss was not failed"; exit 1; }
-	@grep -q 'two-pass latency' $(BUILD)/tb-negative/logs/*.log \
-	  || { echo "bench-widths-negative: no two-pass line beside the miss, so the case shows nothing"; exit 1; }
-	@echo "bench-widths-negative: PASS, a message miss beside the listed two-pass lines fails the run"
+	$(call BENCH_RUN_ALL,$<,$(BUILD)/tb-width$*/logs,$(BENCH_RUNS)|$(BENCH_EXTRA_RUNS))
 
 $(BUILD)/tb-width%/obj/V$(BENCH_TOP): design.json mk/bench.mk $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS)
 	$(call BENCH_BUILD_RECIPE,$(BUILD)/tb-width$*/obj,+define+CDF_COST_WIDTH=$*)

@@ -61,8 +61,9 @@ LATENCY_DOC ?= doc/latency.rst
 
 .PHONY: latency-doc
 
-latency-doc: latency
+latency-doc: latency bench-widths
 	python3 scripts/latency_doc.py --rtl $(GATE_LATENCY)/rtl/workload.log --gate $(GATE_LATENCY)/netlist/workload.log \
+	  $(foreach width,$(BENCH_WIDTHS),--two-pass $(width) $(BUILD)/tb-width$(width)/logs/test=workload.log) \
 	  --netlist $(GATE_NETLIST) --run "$(LATENCY_RUN)" --output $(LATENCY_DOC) \
 	  --command "make latency-doc GATE_NETLIST=$(GATE_NETLIST) GATE_BUILD=$(GATE_BUILD) LATENCY_RUN='$(LATENCY_RUN)'"
 

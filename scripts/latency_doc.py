@@ -14,6 +14,37 @@ from latency_report import read_run  # noqa: E402
 LANES = (0, 1)
 SUMMARY = re.compile(r"latency: largest (\d+) cycles \(lane 0 (\d+) over (\d+) messages, lane 1 (\d+) over (\d+) messages\)")
 BOUND = re.compile(r"localparam\s+int\s+MaxLatency\s*=\s*(\d+)\s*;")
+TWO_PASS_EXPECTED = re.compile(r"localparam\s+int\s+TwoPassLatency\s*=\s*(\d+)\s*;")
+TWO_PASS_SUMMARY = re.compile(r"two-pass latency: largest (\d+) cycles \(lane 0 over (\d+) messages, lane 1 over (\d+) messages\)")
+
+
+def read_two_pass(path):
+    """Width, largest two-pass latency and message counts of a workload run below COST_WIDTH 16."""
+    problems = []
+    try:
+        with open(path) as handle:
+            lines = [line.rstrip("\n") for line in handle]
+    except OSError as error:
+        return None, [f"{path}: {error}"]
+    closing = [line for line in lines if line.strip() and not line.startswith("- ")]
+    if not closing or closing[-1] != "BENCH PASS":
+        problems.append(f"{path}: last line is not BENCH PASS")
+    failures = [line for line in lines if re.search(r"BENCH FAIL|%Error|%Fatal|Assertion failed", line)]
+    if failures:
+        problems.append(f"{path}: {failures[0].strip()}")
+    widths = [m.group(1) for m in (re.search(r"COST_WIDTH (\d+)", line) for line in lines) if m]
+    figure = [m.group(1) for m in (re.fullmatch(r"FIGURE latency_two_pass_cycles (\d+)", line.strip()) for line in lines) if m]
+    summary = [m for m in (TWO_PASS_SUMMARY.fullmatch(line.strip()) for line in lines) if m]
+    if len(figure) != 1:
+        problems.append(f"{path}: {len(figure)} FIGURE latency_two_pass_cycles lines, not one")
+    if len(summary) != 1:
+        problems.append(f"{path}: {len(summary)} 'two-pass latency: largest ...' lines, not one")
+    if problems:
+        return None, problems
+    if summary[0].group(1) != figure[0]:
+        problems.append(f"{path}: the two-pass summary and its FIGURE line differ")
+    return {"width": widths[0] if widths else None, "largest": int(figure[0]),
+            "messages": (int(summary[0].group(2)), int(summary[0].group(3)))}, problems
 
 
 def read_counts(path):
@@ -57,6 +88,8 @@ def main():
     arguments.add_argument("--run", required=True, help="the flow run that wrote the netlist, as the doc names it")
     arguments.add_argument("--command", required=True, help="the make command that made the logs and this page")
     arguments.add_argument("--testbench", default="tb/cdf_emulator_tb.sv")
+    arguments.add_argument("--two-pass", nargs=2, action="append", default=[], metavar=("WIDTH", "LOG"),
+                           help="COST_WIDTH below 16 and the log of its workload run on RTL")
     arguments.add_argument("--output", required=True)
     options = arguments.parse_args()
 
@@ -89,6 +122,22 @@ def main():
         problems.append(f"{options.testbench}: {error}")
     if bound_match is None:
         problems.append(f"{options.testbench}: no MaxLatency")
+    two_pass_match = TWO_PASS_EXPECTED.search(Path(options.testbench).read_text()) if bound_match else None
+    if bound_match and two_pass_match is None:
+        problems.append(f"{options.testbench}: no TwoPassLatency")
+    if not options.two_pass:
+        problems.append("no workload run below COST_WIDTH 16 given (--two-pass WIDTH LOG)")
+    two_pass = []
+    for width, path in options.two_pass:
+        run, run_problems = read_two_pass(path)
+        problems += run_problems
+        if run is None:
+            continue
+        if run["width"] is not None and run["width"] != width:
+            problems.append(f"{path}: the log names COST_WIDTH {run['width']}, not {width}")
+        if two_pass_match and run["largest"] > int(two_pass_match.group(1)):
+            problems.append(f"{path}: two-pass latency {run['largest']} above the testbench's {two_pass_match.group(1)}")
+        two_pass.append((width, path, run))
     try:
         netlist_hash = hashlib.sha256(Path(options.netlist).read_bytes()).hexdigest()
     except OSError as error:
@@ -150,10 +199,29 @@ def main():
             "from the testbench would be taken into the table by the generator.",
             "",
         ]
+    expected = int(two_pass_match.group(1))
     lines += [
+        "Two-pass arrays below ``COST_WIDTH`` 16",
+        "---------------------------------------",
+        "",
+        "With ``COST_WIDTH`` below 16 the cost generator takes a sixteen-symbol",
+        "array in two passes, and its message is transferred at edge 7 (plan,",
+        "Latency). The testbench, built once for each width, checks that every",
+        f"two-pass message is transferred exactly ``TwoPassLatency`` = {expected} cycles after its",
+        "symbol's acceptance; the figures below are its workload run on the RTL.",
+        "",
+    ]
+    lines += table("Two-pass latency in core_clk cycles, workload run on RTL",
+                   ["``COST_WIDTH``", "two-pass messages (lane 0 / lane 1)", "largest", "testbench", "met"],
+                   [[width, f"{run['messages'][0]} / {run['messages'][1]}", str(run["largest"]), str(expected),
+                     "yes" if run["largest"] <= expected else "no"] for width, _, run in two_pass],
+                   [16, 30, 14, 14, 10])
+    lines += [
+        "",
         "Only the workload run is repeated on the netlist, from one seed. The",
         "testbench's other runs (back-pressure, frames and tile reloads, host access,",
-        "resets) run on the RTL alone.",
+        "resets) run on the RTL alone, and the narrower generators are not simulated",
+        "as netlists.",
         "",
         "Source of the figures",
         "---------------------",
@@ -165,7 +233,7 @@ def main():
         ["checkout (RTL, testbench, cases)", checkout],
         ["netlist", f"{options.run}, ``{options.netlist}``"],
         ["netlist sha256", f"``{netlist_hash}``"],
-        ["logs", f"``{options.rtl}``, ``{options.gate}``"],
+        ["logs", ", ".join(f"``{path}``" for path in [options.rtl, options.gate] + [p for _, p, _ in two_pass])],
     ], [30, 70])
     text = "\n".join(lines) + "\n"
     Path(options.output).write_text(text)

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# About 50,000 cells are planned; this is a ceiling at twice that estimate.
-cells = 100000
+# About 50,000 cells are planned.
+cells = 50000
 
 [limits]
 ir_drop_pct = 3

@@ -5,7 +5,7 @@ module cdf_emulator_tb;
 
   localparam int Lanes = 2;
   localparam int MaxLatency = 10;
-  localparam int TwoPassLatency = 10;
+  localparam int TwoPassLatency = 7;
   localparam int MaxErrors = 5;
   localparam int SymbolDigits = 6;
   localparam int MessageDigits = 51;

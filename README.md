@@ -32,13 +32,8 @@ leaves at 6 cycles instead of 9, and the queue holds 8 messages instead of
 11. The die, pins and M7 straps are release 1.0's, and the LEF's outline and
 pins equal release 1.0's (`make handoff-compare-lef`). Its clean-checkout
 run passed every check but rebuilt: the clock tree stage did not repeat
-from the same placement. The flow has changed since (next paragraph), and
-one item stands in signoff/pending:
-
-- `bench-widths`: at `COST_WIDTH` 8 and 12 a two-pass message takes 7
-  cycles, and the testbench still expects release 1.0's 10. The nine width
-  runs that check latency fail on that line alone and stop early
-  (verification notes, section Cost generator below 16).
+from the same placement. The flow has changed since (next paragraph).
+signoff/pending is empty.
 
 After the candidate run the flow was changed so that it repeats: the
 mirroring step is left out (two runs then gave byte-identical databases
@@ -82,7 +77,7 @@ the candidate run's figures). Runs are listed in [runs/](runs/runs.rst).
 |---|---|---|---|---|
 | throughput | 1 symbol per lane per cycle | 1.0 | 1.0 | sign-off's bench; `make latency` on RTL and final netlist |
 | latency, accept to message | at most 10 core cycles | 9 on both lanes, RTL and final netlist | 6 on both lanes, RTL and final netlist, the plan's figure | `make latency-doc` (doc/latency.rst), sign-off's bench |
-| two-pass latency, `COST_WIDTH` 8 and 12 | not bounded | 10 | 7; the bench expects 10 (listed miss) | `make bench-widths` |
+| two-pass latency, `COST_WIDTH` 8 and 12 | not bounded; the testbench expects the plan's 7 | 10 (testbench 10) | 7, met (testbench 7; width runs of `make test` on commit db930fa) | `make bench-widths`, `make latency-doc` |
 | core_clk setup, SS | slack >= 0 at 1.25 ns | +5.7 ps | +5.9 ps | sign-off |
 | fabric_clk setup, SS | slack >= 0 at 2.5 ns | +295.0 ps | +358.1 ps | flow final stage |
 | hold, SS and FF | slack >= 0 | +3.3 ps at FF, +19.4 ps at SS | +0.9 ps at FF (sign-off), +6.6 ps at SS | sign-off and final stage |
@@ -93,7 +88,7 @@ the candidate run's figures). Runs are listed in [runs/](runs/runs.rst).
 | SLVT share | at most 32% of cells | 3.9% (2,145 of 54,403) | 4.4% (2,027 of 46,116) | floorplan check, final database |
 | utilization | 52% at the start | 51.8% at the start, 55.5% after placement | 48.0% at the start, 50.6% after placement, in the outline that 52% fixed at the freeze | floorplan check |
 | outline | 3:1, west to east | core 306.18 x 102.06 um, die 310.50 x 106.38 um (33,031 um²) | the same | floorplan stage, sign-off goals |
-| cells | about 50,000 | 46,176 synthesized, 54,403 routed, 8,188 um² | 40,359 synthesized, 46,116 routed, 6,660 um² | flow and sign-off (routed: taps, fill and decaps aside) |
+| cells | about 50,000; sign-off passes up to 1.5 times that, 75,000 synthesized | 46,176 synthesized, 54,403 routed, 8,188 um² | 40,359 synthesized, 46,116 routed, 6,660 um² | flow and sign-off (routed: taps, fill and decaps aside) |
 | scan | 8 chains, 7 on core_clk within 10% | 7 x 1,371 and 1 x 1,126 flops | 7 x 1,019 or 1,020 and 1 x 1,126 flops; every chain shifts | `make scan-sim` on the final netlist |
 | bus plan | each group in its window, each bus on its layers | 42 items pass | 30 items pass (no stations) | `make check-bus-plan`, final database |
 | coverage | 90% of lines and branches | passes | 100% of lines, 99.7% of branches | sign-off coverage check |
@@ -111,10 +106,6 @@ the candidate run's figures). Runs are listed in [runs/](runs/runs.rst).
   2.0 ps to spare on port skew at SS, and the project's own checks, but no
   other sign-off group ran on it (runs/ release 1.1 repeatable flow
   record).
-- At `COST_WIDTH` 8 and 12, nine of the fourteen width runs stop 200 ns
-  after their first two-pass message, so most of their cases go unchecked
-  at those widths until the testbench's two-pass figure is renewed. The
-  lane unit bench runs width 8 in full.
 - Timing and power through the twenty macros rest on the kit's typical-only
   macro views, derated by 10% at every corner; those figures are estimates
   (integration notes, section Estimates).
@@ -163,11 +154,11 @@ copied here. `make model` needs rumur and installs it with apt if missing.
 
 | command | what it does |
 |---|---|
-| `make test` | model tests, case check, the four-state reset check, the gate-level scripts' own tests, the lane's forced assertions, the source-drop and cost-width runs with the check of their listed miss, and `signoff run --only lock,design,bench,mutants,coverage` |
+| `make test` | model tests, case check, the four-state reset check, the gate-level scripts' own tests, the context copy's unit bench, the lane's forced assertions, the source-drop runs, the fourteen runs at each of `COST_WIDTH` 8 and 12, and `signoff run --only lock,design,bench,mutants,coverage` |
 | `make ci` | `make test`, then the flow through placement with the floorplan and bus plan checks and `signoff run --early` |
 | `make signoff` | every stage to GDS with the ECO round, the hand-off views, the project's own checks on the final layout (floorplan and scan targets, bus plan, scan shift simulation, latency on the netlist, four-state reset check, hand-off read-back), then the full `signoff run` |
 | `make bench` | the testbench's twelve runs under Verilator, for quick local use |
-| `make bench-extra`, `make lane-assert` | the source-drop runs, the bench at `COST_WIDTH` 8 and 12 with their listed two-pass miss (`make bench-widths-negative` shows any other failure still failing them), and the lane's forced assertions |
+| `make bench-extra`, `make lane-assert` | the source-drop runs, the bench at `COST_WIDTH` 8 and 12 (every run passing as in `make bench`), and the lane's forced assertions |
 | `make coverage` | line and branch coverage of the RTL over the twelve runs, by the sign-off coverage check |
 | `make reset-xcheck` | the four-state reset check of the RTL in Icarus |
 | `make scan-sim GATE_NETLIST=...` | shifts patterns through all eight scan chains of a flow netlist in Icarus |
