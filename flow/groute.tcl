@@ -99,25 +99,90 @@ proc register_mean_arrival {} {
   return [expr {$sum / [dict size $core_clock_pins]}]
 }
 set data_ports [get_ports {sym* cost* ahb_*}]
-set port_pins {}
-foreach path [find_timing_paths -from [get_ports $data_ports -filter "direction == input"] -path_delay max \
-                -group_path_count 100000 -endpoint_path_count 1] {
-  set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
-  if {[llength $cell]} {
-    lappend port_pins {*}[get_pins -quiet -of_objects $cell -filter "is_clock"]
+# Every register that a data input reaches or that reaches a data output
+# through logic alone, found on the netlist; the core_clk ones are kept below.
+proc storage_cell {inst} {
+  set master [[$inst getMaster] getName]
+  foreach pattern {DFF* SDF* DHL* DLL* ICG* fake*} {
+    if {[string match $pattern $master]} {
+      return 1
+    }
   }
+  return 0
 }
-foreach path [find_timing_paths -to [get_ports $data_ports -filter "direction == output"] -path_delay max \
-                -group_path_count 100000 -endpoint_path_count 64] {
-  lappend port_pins [get_property $path startpoint]
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set seen {}
+  # forward from the data inputs
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[string match {sym*} [$bterm getName]] || [string match {cost*} [$bterm getName]] || [string match {ahb_*} [$bterm getName]]} {
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen f[$net getName]]} continue
+    dict set seen f[$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[storage_cell $inst]} {
+        dict set found [$inst getName] 1
+      } else {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  # backward from the data outputs
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[string match {sym*} [$bterm getName]] || [string match {cost*} [$bterm getName]] || [string match {ahb_*} [$bterm getName]]} {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen b[$net getName]]} continue
+    dict set seen b[$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[storage_cell $inst]} {
+        dict set found [$inst getName] 1
+      } else {
+        foreach in [$inst getITerms] {
+          if {[$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] ni {POWER GROUND}} {
+            lappend nets [$in getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+set port_cells {}
+foreach name [port_registers] {
+  dict set port_cells $name 1
 }
 set port_clock_pins {}
-foreach pin $port_pins {
-  set name [get_full_name $pin]
-  if {[dict exists $core_clock_pins $name]} {
+dict for {name pin} $core_clock_pins {
+  if {[dict exists $port_cells [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
     dict set port_clock_pins $name $pin
   }
 }
+puts "port registers: [dict size $port_cells] on data port paths, [dict size $port_clock_pins] of them on core_clk"
 if {[dict size $port_clock_pins] == 0} {
   error "no core_clk register found on a data port's path"
 }
@@ -151,6 +216,41 @@ proc port_extremes {leaves} {
   return [list $late $early]
 }
 set block [ord::get_db_block]
+# A climb must not slow the tree's clock edges: a leaf whose new feed net
+# has a sink slower than the tree's worst clock buffer input before the
+# step goes back as well. (Three leaves that had climbed onto the root net
+# of the register tree, 120 um from its driver, were seen at 333 to 340 ps
+# here.)
+proc clock_buffer_inputs {} {
+  global block
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+proc net_sink_slew {net} {
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin]} {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  return $slew
+}
+set port_clock_slew 0.0
+foreach pin [clock_buffer_inputs] {
+  set port_clock_slew [expr {max($port_clock_slew, [get_property $pin slew_max])}]
+}
+puts [format "worst clock buffer input slew at SS before the port register step: %.1f ps" $port_clock_slew]
 set leaves [port_leaves]
 lassign [port_extremes $leaves] port_late_before port_early_before
 set climbed_leaves 0
@@ -182,9 +282,12 @@ for {set round 0} {$round < 3} {incr round} {
   set leaves [port_leaves]
   set back {}
   foreach {inst old new} $moves {
-    if {[lindex [dict get $leaves [$inst getName]] 1] < -$port_clock_early} {
+    set slew [net_sink_slew $new]
+    if {[lindex [dict get $leaves [$inst getName]] 1] < -$port_clock_early || $slew > $port_clock_slew} {
       lappend back $inst $old
       dict set settled [$inst getName] 1
+      puts [format "  %s back: port registers from %+.1f ps, slowest sink on its new feed %.1f ps" [$inst getName] \
+        [lindex [dict get $leaves [$inst getName]] 1] $slew]
     }
   }
   if {[llength $back]} {
@@ -197,12 +300,18 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -global_routing
     set leaves [port_leaves]
   }
-  incr climbed_leaves [expr {([llength $moves] - [llength $back]) / 3}]
+  incr climbed_leaves [expr {[llength $moves] / 3 - [llength $back] / 2}]
   lassign [port_extremes $leaves] late early
   puts [format "port register clock round %d: %d leaves one level up, %d back; port registers %+.1f to %+.1f ps from the mean" \
     $round [expr {[llength $moves] / 3}] [expr {[llength $back] / 2}] $early $late]
 }
 lassign [port_extremes $leaves] port_late_after port_early_after
+set slew_after 0.0
+foreach pin [clock_buffer_inputs] {
+  set slew_after [expr {max($slew_after, [get_property $pin slew_max])}]
+}
+note [format "worst clock buffer input slew at SS on global-route parasitics: %.1f ps before the port register step, %.1f ps after" \
+  $port_clock_slew $slew_after]
 note [format "port registers at SS on global-route parasitics: %d, %+.1f to %+.1f ps from the registers' mean before, %+.1f to %+.1f after %d leaves went one level up" \
   [dict size $port_clock_pins] $port_early_before $port_late_before $port_early_after $port_late_after $climbed_leaves]
 
