@@ -357,6 +357,13 @@ foreach bterm [lsort -dictionary -command {apply {{a b} {string compare [$a getN
 }
 puts "west port buffers: $moved set in the saved store's gap, x [expr {$gap_west / 1000.0}] to [expr {$gap_east / 1000.0}] um"
 
+# Fanout bound for this repair only; the sign-off SDC sets none. A net
+# whose loads sit packed together passes the slew limit on estimated and
+# global-route wires but not routed: the load mask of the context copy's
+# data registers, one BUFx10 on 191 loads in a 6 x 15 um patch, reached
+# 486 ps at its far loads after detailed routing (driver edge 124 ps, so
+# the wire made it), while every net of up to 99 loads stayed within 320.
+set_max_fanout 100 [current_design]
 estimate_parasitics -placement
 repair_design
 elapsed repair_design
