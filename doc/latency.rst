@@ -40,9 +40,39 @@ under Verilator without delays, so the figures are whole cycles.
 The slower lane took 1.0000 symbols per cycle over its steady window on the
 netlist (1.0000 on the RTL).
 
+Two-pass arrays below ``COST_WIDTH`` 16
+---------------------------------------
+
+With ``COST_WIDTH`` below 16 the cost generator takes a sixteen-symbol
+array in two passes, and its message is transferred at edge 7 (plan,
+Latency). The testbench, built once for each width, checks that every
+two-pass message is transferred exactly ``TwoPassLatency`` = 7 cycles after its
+symbol's acceptance; the figures below are its workload run on the RTL.
+
+.. list-table:: Two-pass latency in core_clk cycles, workload run on RTL
+   :header-rows: 1
+   :widths: 16 30 14 14 10
+
+   * - ``COST_WIDTH``
+     - two-pass messages (lane 0 / lane 1)
+     - largest
+     - testbench
+     - met
+   * - 8
+     - 1005 / 985
+     - 7
+     - 7
+     - yes
+   * - 12
+     - 1005 / 985
+     - 7
+     - 7
+     - yes
+
 Only the workload run is repeated on the netlist, from one seed. The
 testbench's other runs (back-pressure, frames and tile reloads, host access,
-resets) run on the RTL alone.
+resets) run on the RTL alone, and the narrower generators are not simulated
+as netlists.
 
 Source of the figures
 ---------------------
@@ -56,12 +86,12 @@ Source of the figures
    * - generator
      - ``scripts/latency_doc.py``, on the logs of ``make latency``
    * - command
-     - ``make latency-doc GATE_NETLIST=build/flow/final/cdf_emulator.v GATE_BUILD=build/gate LATENCY_RUN='release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record)'``
+     - ``make latency-doc GATE_NETLIST=/var/cache/krabi/cand4/buildroot/flow/final/cdf_emulator.v GATE_BUILD=/var/cache/krabi/tests/gate LATENCY_RUN='clean-checkout run of commit 15f7ce0 (make signoff --record)'``
    * - checkout (RTL, testbench, cases)
-     - ``9f87892d57346ef986b78693e7e39f1b0160558e``
+     - ``15f7ce0d865f519ebe1e246d83370e1158a9e605``
    * - netlist
-     - release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), ``build/flow/final/cdf_emulator.v``
+     - clean-checkout run of commit 15f7ce0 (make signoff --record), ``/var/cache/krabi/cand4/buildroot/flow/final/cdf_emulator.v``
    * - netlist sha256
-     - ``8939e42efda4d88f675d2559a90ebf00219191b3b00deda06713ff276455365d``
+     - ``751387415f86a3f33e077a912b50f138aa7e10eac3b4711c3e6b0cb1f633799a``
    * - logs
-     - ``build/gate/latency/rtl/workload.log``, ``build/gate/latency/netlist/workload.log``
+     - ``/var/cache/krabi/tests/gate/latency/rtl/workload.log``, ``/var/cache/krabi/tests/gate/latency/netlist/workload.log``, ``/var/cache/krabi/tests/tb-width8/logs/test=workload.log``, ``/var/cache/krabi/tests/tb-width12/logs/test=workload.log``
