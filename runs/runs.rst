@@ -353,3 +353,31 @@ until a run reaches routing.
      - 0 (router, after iteration 19)
      - 46,676 without taps, fill and decaps; 6,698 um2
      - 16_release_1_1_repeatable_flow
+   * - 44, commit db930fa (context copy mends) with the flow of 3449f88
+     - detailed route, stopped: the port register step had lifted three leaves onto the register tree's root net, inputs at 332.7 to 339.5 ps after global repair
+     - +0.1 (global repair)
+     - 0.0
+     - +10.0 (FF, global repair)
+     - 0
+     -
+     - 52,486 with taps
+     - 17_release_1_1_context_copy
+   * - 45, commit 020f88a: port registers found on the netlist (493 on core_clk), climbs held to the tree's worst clock buffer slew
+     - final; 132 pins of one 191-load net over the 320 ps slew limit; sign-off not run
+     - +5.1
+     - 0.0
+     - +3.2 (FF)
+     - 0
+     - 0 (router, after iteration 8)
+     - 47,090 without taps, fill and decaps; 6,748 um2
+     - 17_release_1_1_context_copy
+   * - 46, clean checkout of commit 15f7ce0 (place repair with a fanout bound of 100), make signoff --record
+     - sign-off; SIGNOFF FAIL on rebuilt alone (views of the previous netlist), 28 passed, every project check passing; port skew 53.6 of 62.5 ps
+     - +9.6
+     - 0.0
+     - +3.3 (FF)
+     - 0
+     - 0 (router, after iteration 9)
+     - 46,998 without taps, fill and decaps; 6,740 um2
+     - 17_release_1_1_context_copy
+

@@ -9,7 +9,7 @@ edge. A host on an AHB-Lite port loads the default tables and runs frames.
 It is a flat ASAP7 block at 800 MHz (SS), about 50,000 cells and 20 SRAM
 macros.
 
-![routed layout](runs/images/final_release_1_1_candidate.png)
+![routed layout](runs/images/final_release_1_1_context_copy.png)
 
 ## Releases
 
@@ -17,7 +17,7 @@ macros.
 |---|---|---|---|
 | 1.0, released | 996fa3d | SIGNOFF PASS in func and scan_shift, every project check passing; `signoff run --release` SIGNOFF PASS | release 1.0 run (runs/ release 1.0 record) |
 | 1.1, candidate | 9f87892 | not signed off: SIGNOFF FAIL on the rebuilt check alone, every project check passing | release 1.1 candidate run (runs/ release 1.1 candidate record) |
-| 1.1, flow after the candidate | this commit's flow and views | no clean-checkout run; on its development run sign-off's timing checks pass (port skew with 2.0 ps to spare) and every project check passes; other sign-off groups not run on it | development run of 3449f88 (runs/ release 1.1 repeatable flow record) |
+| 1.1, candidate with the context copy mends | 15f7ce0 | not signed off: SIGNOFF FAIL on the rebuilt check alone (views of the previous netlist), 28 passed, every project check passing; the views are now this run's | clean-checkout run of 15f7ce0 (runs/ release 1.1 context copy record) |
 
 **Release 1.0 is commit 996fa3d**, and a clean checkout of it builds the
 released block. One `make signoff SIGNOFF_ARGS=--record` on that checkout
@@ -30,30 +30,39 @@ release 1.0 bus plan showed carrying the message 4 to 8 um each, and the
 three queue entries that covered them: about 2,450 flops go, the message
 leaves at 6 cycles instead of 9, and the queue holds 8 messages instead of
 11. The die, pins and M7 straps are release 1.0's, and the LEF's outline and
-pins equal release 1.0's (`make handoff-compare-lef`). Its clean-checkout
-run passed every check but rebuilt: the clock tree stage did not repeat
-from the same placement. The flow has changed since (next paragraph).
+pins equal release 1.0's (`make handoff-compare-lef`). Its first
+clean-checkout run (9f87892) passed every check but rebuilt: the clock tree
+stage did not repeat from the same placement.
+
+Since then the flow was changed so that it repeats (the mirroring step left
+out; runs/ release 1.1 repeatable flow record), the global route stage
+moves the clock feed of late port registers up the tree, and two faults in
+the context copy were mended: STATUS now shows a lane open through its
+tile reloads, and a load into a lane clears the unused context bits, so a
+frame-end save no longer writes them back. The place stage's repair now
+bounds fanout at 100, after a 191-load net ended 166 ps over the slew limit
+once routed (runs/ release 1.1 context copy record).
+
+**The clean-checkout run of commit 15f7ce0** (`make signoff
+SIGNOFF_ARGS=--record`, 2 h 41 min) passed every project check and every
+sign-off check but rebuilt, in func and scan_shift: setup +9.6 ps at SS,
+hold +3.3 ps at FF, port skew 53.6 ps of 62.5, clock slew 37.5 ps at TT,
+no electrical miss, routing, DRC and LVS clean, 40,100 synthesized cells
+against a plan of 50,000 (sign-off passes up to 75,000). Its rebuilt check
+held it to the hand-off views of the netlist before the mends, which no
+run of the mended RTL can rebuild; the views in handoff/ are now this
+run's own, and one more clean-checkout run of the commit that carries them
+is what signs 1.1 off.
+
 signoff/pending is empty.
 
-After the candidate run the flow was changed so that it repeats: the
-mirroring step is left out (two runs then gave byte-identical databases
-from floorplan through global repair), global repair makes a second round
-after its incremental route (a net that no swap could mend had been left
-over the slew limit), and the ECO round takes its capture-clock swaps in
-rounds and reads the port budgets again after them. That flow's
-development run failed sign-off's port skew check (23 of 504 port
-registers clocked up to 127.8 ps after the mean, 62.5 ps allowed), which
-placement estimates did not show; the global route stage now moves the
-leaves that clock late port registers up the tree, judged on global-route
-parasitics. On its development run, sign-off's timing checks pass (setup
-+6.9 ps, hold +3.2 ps, port skew 60.5 ps at SS). The hand-off views in
-handoff/ come from that run. No clean-checkout run of the changed flow has
-been made, so whether it rebuilds them, and the other sign-off groups on
-it, are open; the project's own checks all passed on that run's build
-(runs/ release 1.1 repeatable flow record).
-
-The figures below come from the release 1.0 run and from the release 1.1
-candidate run of 9f87892, not from the changed flow.
+The figures table below comes from the release 1.0 run and from the
+release 1.1 candidate run of 9f87892; the clean-checkout run of 15f7ce0
+ended with setup +9.6 ps at SS, hold +3.3 ps at FF and +14.3 ps at SS in
+the flow's final stage, 0 router violations after iteration 9, no slew,
+capacitance or fanout violation, 46,998 cells and 6,740 um², and a
+single-pass latency of 6 cycles on RTL and netlist (doc/latency.rst); its
+sign-off figures are in its record and in `runs/signoff.csv`.
 
 ## RTL freeze
 
@@ -71,7 +80,7 @@ review or a failing test, named in its commit message and in runs/.
 Layout figures come from the flow's final stage at SS with 5% OCV, 10% on
 the typical-only macros, the specified uncertainties, propagated clocks and
 OpenRCX parasitics, and from each run's sign-off (`runs/signoff.csv` holds
-the candidate run's figures). Runs are listed in [runs/](runs/runs.rst).
+the sign-off figures of the clean-checkout run of 15f7ce0). Runs are listed in [runs/](runs/runs.rst).
 
 | target | specification | release 1.0 run | release 1.1 candidate run | source |
 |---|---|---|---|---|
@@ -129,11 +138,12 @@ every cell and supply for LVS, SPEF at SS, TT and FF, the SDC of each mode,
 the LEF abstract and, for each mode and corner, a late and an early Liberty
 model that carry the block's derates and are timed at the slews of the
 SDC's drivers. The LEF and Liberty files in handoff/ were copied by `make
-handoff-update` from the development run of commit 3449f88's flow, whose
-sign-off timing checks pass; no clean-checkout run has rebuilt them. In the release 1.0 run
-sign-off's rebuilt check found that release's views equal to the ones it
-built (13 of 13); the release 1.1 candidate run found none equal to views
-committed from an earlier run, for the reason above. `make handoff-check` reads the
+handoff-update` from the clean-checkout run of commit 15f7ce0; no later
+run has rebuilt them yet. In the release 1.0 run sign-off's rebuilt check
+found that release's views equal to the ones it built (13 of 13); the
+release 1.1 candidate run of 9f87892 found none equal to views committed
+from an earlier run, for the reason above, and the run of 15f7ce0 was held
+to views of the netlist before the context copy mends. `make handoff-check` reads the
 views back: the ports of the LEF and both netlists agree, and every model
 figure lies within 25 ps of the flat block (passed on the candidate run).
 `make handoff-check-bad` shows the read-back failing on a LEF with a pin
