@@ -107,14 +107,13 @@ the sign-off figures of the clean-checkout run of 15f7ce0). Runs are listed in [
 
 ## Limits of these results
 
-- Release 1.1 is not signed off. Its candidate run failed sign-off's rebuilt
-  check because the mirroring step did not repeat (runs/ release 1.1
-  candidate record). The flow without it repeated byte for byte through
-  global repair in two builds; the detailed route and later stages ran once.
-  The latest flow's development run passes sign-off's timing checks, with
-  2.0 ps to spare on port skew at SS, and the project's own checks, but no
-  other sign-off group ran on it (runs/ release 1.1 repeatable flow
-  record).
+- Release 1.1 is not signed off. The clean-checkout run of 15f7ce0 failed
+  sign-off's rebuilt check alone, against views of the netlist before the
+  context copy mends; whether a second run rebuilds the views now committed
+  from it is open. The flow repeated byte for byte through global repair in
+  two builds before; the detailed route and later stages have not been
+  shown to repeat (runs/ release 1.1 repeatable flow and context copy
+  records).
 - Timing and power through the twenty macros rest on the kit's typical-only
   macro views, derated by 10% at every corner; those figures are estimates
   (integration notes, section Estimates).
@@ -122,8 +121,8 @@ the sign-off figures of the clean-checkout run of 15f7ce0). Runs are listed in [
   once at the specification's 2 mW; about 49 mW on the workload is an
   estimate from the power breakdown, not a run. Scan shift power rests on a
   31-cycle window and on the macros' views.
-- The margins are small: setup +5.9 ps at SS and hold +0.9 ps at FF in
-  sign-off on the candidate run.
+- The margins are small: setup +9.6 ps at SS, hold +3.3 ps at FF and port
+  skew 53.6 of 62.5 ps in sign-off on the clean-checkout run of 15f7ce0.
 - The hand-off models agree with the flat block's own timing, from which
   their derate offsets come, not with an independent extraction.
 - The scan shift simulation runs without delays: it shows each chain's
