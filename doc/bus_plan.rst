@@ -534,13 +534,13 @@ the same.
 Status
 ------
 
-On the final database of the release 1.1 candidate run, one ``make
-signoff`` on a clean checkout of commit 9f87892 (release 1.1 candidate
-record in runs/), every register group and every bus passes (``make
-check-bus-plan``, 22 group items and 8 layer items). The west port has 75%
-(lane 0) and 80% (lane 1) of its wire on M6 against 50%, the cost port 69%
-and 68% on M2, M4 and M6 against 50%, and the bus from the second cost stage
-to the queue 98% and 96% on M2 to M5 against 80%. Release 1.0's run passed
+On the final database of the release 1.1 run, one ``make signoff`` on a
+clean checkout of commit d7f147a (release 1.1 context copy record in runs/),
+every register group and every bus passes (``make check-bus-plan``, 22
+group items and 8 layer items). The west port has 76% (lane 0) and 80%
+(lane 1) of its wire on M6 against 50%, the cost port 68% in each lane on
+M2, M4 and M6 against 50%, and the bus from the second cost stage to the
+queue 96% in each lane on M2 to M5 against 80%. Release 1.0's run passed
 its 28 group items and 14 layer items, the stations among them.
 
 ``make check-bus-plan-negative`` shows that the check fails each of five
@@ -558,6 +558,6 @@ own pin and each west port's buffer in the row of its pin (second and third
 full pass records); on the routed database of the release 1.0 run the cost port
 and west port rules pass.
 
-In the release 1.1 candidate run the credit return's routed setup slack at
-SS is 814.1 ps (lane 0) and 851.7 ps (lane 1), final stage; in release 1.0
-it was 809.9 and 703.2 ps.
+In the release 1.1 run the credit return's routed setup slack at SS is
+834.9 ps (lane 0) and 770.9 ps (lane 1), final stage; in release 1.0 it
+was 809.9 and 703.2 ps.

@@ -12,10 +12,9 @@ grid and for routing across it.
 The measured tables below are written by ``scripts/integration_tables.py``
 (``make integration-tables``) from the final layout, its sign-off run, the
 scan chain report and the power breakdown. Each table names the run that made
-it. At present that is the release 1.1 candidate run, one ``make signoff``
-on a clean checkout of commit 9f87892 (release 1.1 candidate record in
-runs/), whose sign-off run failed only its rebuilt check (the committed
-hand-off views came from an earlier run). Release 1.0's figures are in its
+it. At present that is the release 1.1 run, one ``make signoff`` on a
+clean checkout of commit d7f147a (release 1.1 context copy record in
+runs/), whose sign-off run gave SIGNOFF PASS. Release 1.0's figures are in its
 own commit, 996fa3d. Between the markers the generator rewrites the text, so
 edit the generator instead.
 
@@ -84,7 +83,7 @@ rows, with ``core_clk`` alone at the centre of the edge.
      - x 106.38 to 115.02
      - ``core_rst_n``, ``scan_mode``, ``scan_enable``, ``scan_in[0:7]``, ``scan_out[0:7]``
 
-Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
+Source: release 1.1 run (clean checkout of commit d7f147a, make signoff --record), release 1.1 context copy record in runs/.
 
 .. end generated: pins
 
@@ -151,164 +150,164 @@ endpoint's worst does not show.
      - ``sym*_valid``, ``sym*_data`` in
      - func
      - 450
-     - 33
-     - 272
-     - 408
-     - 41.5
-     - 18.9
-     - 0.9
+     - 101
+     - 309
+     - 429
+     - 41.9
+     - 25.6
+     - 11.2
    * - west
      - ``sym*_ready`` out
      - func
      - 450
-     - 277
-     - 421
-     - 500
-     - 157.0
-     - 104.4
-     - 76.6
+     - 334
+     - 455
+     - 521
+     - 203.5
+     - 143.8
+     - 111.1
    * - east
      - ``cost*_ready`` in
      - func
      - 650
-     - 16
-     - 181
-     - 274
-     - 60.6
-     - 44.3
-     - 28.4
+     - 15
+     - 177
+     - 269
+     - 70.4
+     - 46.5
+     - 26.0
    * - east
      - ``cost*_valid``, ``cost*_data`` out
      - func
      - 650
-     - 78
+     - 58
      - 201
-     - 268
-     - 86.9
-     - 59.5
-     - 43.1
+     - 281
+     - 89.9
+     - 61.9
+     - 44.7
    * - north
      - ``ahb_*`` in
      - func
      - 1100
-     - 358
-     - 622
-     - 767
-     - 41.2
-     - 28.3
-     - 16.5
+     - 375
+     - 643
+     - 793
+     - 49.1
+     - 28.6
+     - 13.6
    * - north
      - ``ahb_*`` out
      - func
      - 1100
-     - 1007
-     - 1099
-     - 1152
-     - 110.4
-     - 73.5
-     - 51.9
+     - 1054
+     - 1144
+     - 1195
+     - 95.7
+     - 64.1
+     - 44.5
    * - north
      - ``scan_in*`` in
      - func
      - 30% of the period
-     - 547
-     - 608
+     - 541
      - 647
-     - 3.7
-     - 8.4
-     - 6.0
+     - 687
+     - 29.2
+     - 20.1
+     - 11.3
    * - north
      - ``scan_out*`` out
      - func
      - 30% of the period
-     - 574
-     - 638
-     - 662
-     - 109.6
-     - 74.7
-     - 55.2
+     - 612
+     - 669
+     - 695
+     - 100.9
+     - 66.6
+     - 47.0
    * - west
      - ``sym*_valid``, ``sym*_data`` in
      - scan_shift
      - 450
-     - 8783
-     - 9022
-     - 9158
-     - 41.5
-     - 18.9
-     - 0.9
+     - 8851
+     - 9059
+     - 9179
+     - 41.9
+     - 25.6
+     - 11.2
    * - west
      - ``sym*_ready`` out
      - scan_shift
      - 450
-     - 9112
-     - 9243
-     - 9317
-     - 157.0
-     - 104.4
-     - 76.6
+     - 9202
+     - 9301
+     - 9358
+     - 203.5
+     - 143.8
+     - 111.1
    * - east
      - ``cost*_ready`` in
      - scan_shift
      - 650
-     - 8766
-     - 8931
-     - 9024
-     - 60.6
-     - 44.3
-     - 28.4
+     - 8765
+     - 8927
+     - 9019
+     - 70.4
+     - 46.5
+     - 26.0
    * - east
      - ``cost*_valid``, ``cost*_data`` out
      - scan_shift
      - 650
-     - 8912
-     - 9023
-     - 9083
-     - 86.9
-     - 59.5
-     - 43.1
+     - 8926
+     - 9048
+     - 9118
+     - 89.9
+     - 61.9
+     - 44.7
    * - north
      - ``ahb_*`` in
      - scan_shift
      - 1100
-     - 7858
-     - 8122
-     - 8267
-     - 41.2
-     - 28.3
-     - 16.5
+     - 7875
+     - 8143
+     - 8293
+     - 49.1
+     - 28.6
+     - 13.6
    * - north
      - ``ahb_*`` out
      - scan_shift
      - 1100
-     - 8616
-     - 8684
-     - 8724
-     - 110.4
-     - 73.5
-     - 51.9
+     - 8608
+     - 8679
+     - 8722
+     - 95.7
+     - 64.1
+     - 44.5
    * - north
      - ``scan_in*`` in
      - scan_shift
      - 30% of the period
-     - 6672
-     - 6733
+     - 6666
      - 6772
-     - 3.7
-     - 8.4
-     - 6.0
+     - 6812
+     - 29.2
+     - 20.1
+     - 11.3
    * - north
      - ``scan_out*`` out
      - scan_shift
      - 30% of the period
-     - 6699
-     - 6763
-     - 6787
-     - 109.6
-     - 74.7
-     - 55.2
+     - 6737
+     - 6794
+     - 6820
+     - 100.9
+     - 66.6
+     - 47.0
 
-Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
+Source: release 1.1 run (clean checkout of commit d7f147a, make signoff --record), release 1.1 context copy record in runs/.
 
 .. end generated: port_slack
 
@@ -338,42 +337,42 @@ the neighbours must take that difference out of their side of the budget.
      - sign-off bound
    * - ``core_clk``
      - SS
-     - 504
-     - 435
-     - 28
+     - 503
+     - 406
+     - 54
      - 62.5
    * - ``core_clk``
      - TT
-     - 504
-     - 321
-     - 16
+     - 503
+     - 298
+     - 46
      - 62.5
    * - ``core_clk``
      - FF
-     - 504
-     - 257
-     - 12
+     - 503
+     - 238
+     - 44
      - 62.5
    * - ``fabric_clk``
      - SS
      - 315
-     - 270
-     - 13
+     - 300
+     - 11
      - 125.0
    * - ``fabric_clk``
      - TT
      - 315
-     - 197
-     - 10
+     - 218
+     - 9
      - 125.0
    * - ``fabric_clk``
      - FF
      - 315
-     - 156
+     - 173
      - 8
      - 125.0
 
-Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
+Source: release 1.1 run (clean checkout of commit d7f147a, make signoff --record), release 1.1 context copy record in runs/.
 
 .. end generated: insertion
 
@@ -500,7 +499,7 @@ functional mode.
      - ``scan_in[7]``
      - ``scan_out[7]``
 
-Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
+Source: release 1.1 run (clean checkout of commit d7f147a, make signoff --record), release 1.1 context copy record in runs/.
 
 .. end generated: chains
 
@@ -516,18 +515,18 @@ Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signof
      - worst hold slack
    * - SS
      - 8263
-     - 6672
-     - 3.7
+     - 6666
+     - 17.6
    * - TT
      - 8263
-     - 6733
-     - 8.4
+     - 6772
+     - 9.1
    * - FF
      - 8263
-     - 6772
-     - 3.7
+     - 6812
+     - 5.2
 
-Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
+Source: release 1.1 run (clean checkout of commit d7f147a, make signoff --record), release 1.1 context copy record in runs/.
 
 .. end generated: shift
 
@@ -581,7 +580,7 @@ points, and the block's drop must then be checked again.
      - 306.56
      - 2.15 to 104.23
 
-Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
+Source: release 1.1 run (clean checkout of commit d7f147a, make signoff --record), release 1.1 context copy record in runs/.
 
 .. end generated: straps
 
@@ -604,17 +603,17 @@ macro twice (see Power), so it is on the safe side.
      - limit (%)
      - worst point (um)
    * - VDD
-     - 1.70
+     - 1.69
      - 11.9
      - 3
      - ``macro_clock_buffer_0`` at (128.466, 102.33)
    * - VSS
-     - 2.01
-     - 14
+     - 2.22
+     - 15.5
      - 3
-     - ``macro_clock_buffer_9`` at (130.518, 4.32)
+     - ``macro_clock_buffer_11`` at (156.438, 4.32)
 
-Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
+Source: release 1.1 run (clean checkout of commit d7f147a, make signoff --record), release 1.1 context copy record in runs/.
 
 .. end generated: ir
 
@@ -650,17 +649,17 @@ chip's IR-drop plan needs for test.
    * - func
      - ``+test=workload``
      - TT
-     - 130.78
-     - 130.78
-     - 49.03
+     - 130.66
+     - 130.66
+     - 49.21
    * - scan_shift
      - shift testbench, every chain full
      - TT
      - not measured
-     - 17.44 (estimate)
-     - 4.99 logic alone, macros left out
+     - 17.40 (estimate)
+     - 4.96 logic alone, macros left out
 
-Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
+Source: release 1.1 run (clean checkout of commit d7f147a, make signoff --record), release 1.1 context copy record in runs/.
 
 .. end generated: power_modes
 
@@ -678,12 +677,12 @@ Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signof
      - total
      - share (%)
    * - clock network, buffers and inverters
-     - 1964
-     - 1.66
-     - 1.52
+     - 1906
+     - 1.57
+     - 1.48
      - 0.01
-     - 3.19
-     - 2.4
+     - 3.05
+     - 2.3
    * - clock network, clock gates
      - 59
      - 0.02
@@ -693,39 +692,39 @@ Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signof
      - 0.0
    * - registers
      - 8267
-     - 2.28
-     - 0.27
+     - 2.27
+     - 0.26
      - 0.02
-     - 2.57
+     - 2.56
      - 2.0
    * - combinational logic
-     - 24747
-     - 0.67
-     - 1.15
+     - 24673
+     - 0.64
+     - 1.09
      - 0.02
-     - 1.84
-     - 1.4
+     - 1.75
+     - 1.3
    * - combinational, repair buffers and inverters
-     - 9013
-     - 0.25
-     - 1.08
+     - 9028
+     - 0.35
+     - 1.39
      - 0.01
-     - 1.34
-     - 1.0
+     - 1.74
+     - 1.3
    * - combinational, hold buffers
-     - 2066
-     - 0.03
-     - 0.03
+     - 3065
+     - 0.04
+     - 0.04
      - 0.00
-     - 0.06
-     - 0.0
+     - 0.08
+     - 0.1
    * - macros, Liberty
      - 20
      - 77.53
-     - 1.65
+     - 1.34
      - 2.58
-     - 81.75
-     - 62.5
+     - 81.45
+     - 62.3
    * - macros, the specification's access power
      - 20
      - 0.00
@@ -734,14 +733,14 @@ Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signof
      - 40.00
      - 30.6
    * - total
-     - 46136
-     - 82.44
-     - 5.70
+     - 47018
+     - 82.41
+     - 5.61
      - 2.64
-     - 130.78
+     - 130.66
      - 100.0
 
-Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
+Source: release 1.1 run (clean checkout of commit d7f147a, make signoff --record), release 1.1 context copy record in runs/.
 
 .. end generated: power_groups
 
@@ -761,9 +760,9 @@ Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signof
    * - ``fakeregfile_128x64``
      - 16
      - 4.31
-     - 0.08
+     - 0.06
      - 0.13
-     - 4.52
+     - 4.50
      - 2.0
    * - ``fakeram_256x64``
      - 2
@@ -780,7 +779,7 @@ Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signof
      - 2.34
      - 2.0
 
-Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
+Source: release 1.1 run (clean checkout of commit d7f147a, make signoff --record), release 1.1 context copy record in runs/.
 
 .. end generated: power_macros
 
@@ -797,31 +796,31 @@ Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signof
      - total
      - share of power (%)
    * - RVT
-     - 29046
-     - 63.0
+     - 29800
+     - 63.4
      - 0.00
-     - 2.16
+     - 2.22
      - 1.7
    * - LVT
-     - 15043
-     - 32.6
+     - 15265
+     - 32.5
      - 0.04
-     - 6.43
-     - 4.9
+     - 6.53
+     - 5.0
    * - SLVT
-     - 2027
-     - 4.4
+     - 1933
+     - 4.1
      - 0.02
-     - 0.44
-     - 0.3
+     - 0.47
+     - 0.4
    * - macros
      - 20
      - 
      - 2.58
-     - 81.75
-     - 62.5
+     - 81.45
+     - 62.3
 
-Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
+Source: release 1.1 run (clean checkout of commit d7f147a, make signoff --record), release 1.1 context copy record in runs/.
 
 .. end generated: power_flavors
 
@@ -867,7 +866,7 @@ puts the logic at 15 to 20 mW. That range is an estimate, not a run.
 
 For the chip's power budget we take the specification's 2 mW for each macro
 in place of the kit's view, which gives about 49 mW on this workload (40 mW
-of macros and 9.0 mW of logic in the release 1.1 candidate run) and 55 to 60
+of macros and 9.2 mW of logic in the release 1.1 run) and 55 to 60
 mW in sustained traffic (estimate). The sign-off figure stays the basis of the static IR-drop check,
 where counting the macros twice errs on the safe side.
 
@@ -903,7 +902,7 @@ not route on M1 to M7 over the block, while M8 and M9 are free.
      - 17
      - channels between macros
 
-Source: release 1.1 candidate run (clean checkout of commit 9f87892, make signoff --record), release 1.1 candidate record in runs/.
+Source: release 1.1 run (clean checkout of commit d7f147a, make signoff --record), release 1.1 context copy record in runs/.
 
 .. end generated: keepouts
 
@@ -969,9 +968,9 @@ and a long port net is a lumped capacitance. ``make handoff-check`` reads
 the views back and compares the models with the flat block within 25 ps.
 The models are timed at the slews that the SDC's drivers give at each
 input, recorded in a first session per model, instead of from an ideal edge.
-On the release 1.1 candidate run the ports agree and every figure of the
-twelve models lies within 25 ps of the flat block, the largest 8.3 ps (west
-outputs' hold at SS). On the release 1.0 run the largest was 18.5 ps, at the
+On the release 1.1 run the ports agree and every figure of the twelve
+models lies within 25 ps of the flat block, the largest 10.2 ps (scan
+inputs' setup at SS, in both modes). On the release 1.0 run the largest was 18.5 ps, at the
 scan inputs' setup at SS (28.3 ps on the same route with models timed from
 ideal edges, in the fourth full pass's first release run). ``make
 handoff-check-bad`` on the release 1.0 run's views shows the script failing

@@ -86,12 +86,12 @@ Source of the figures
    * - generator
      - ``scripts/latency_doc.py``, on the logs of ``make latency``
    * - command
-     - ``make latency-doc GATE_NETLIST=/var/cache/krabi/cand4/buildroot/flow/final/cdf_emulator.v GATE_BUILD=/var/cache/krabi/tests/gate LATENCY_RUN='clean-checkout run of commit 15f7ce0 (make signoff --record)'``
+     - ``make latency-doc GATE_NETLIST=build/flow/final/cdf_emulator.v GATE_BUILD=build/gate LATENCY_RUN='release 1.1 run, clean checkout of commit d7f147a (make signoff --record)'``
    * - checkout (RTL, testbench, cases)
-     - ``15f7ce0d865f519ebe1e246d83370e1158a9e605``
+     - ``d7f147a9b6bbd1d9eece6b1658062e236e7daecc``
    * - netlist
-     - clean-checkout run of commit 15f7ce0 (make signoff --record), ``/var/cache/krabi/cand4/buildroot/flow/final/cdf_emulator.v``
+     - release 1.1 run, clean checkout of commit d7f147a (make signoff --record), ``build/flow/final/cdf_emulator.v``
    * - netlist sha256
      - ``751387415f86a3f33e077a912b50f138aa7e10eac3b4711c3e6b0cb1f633799a``
    * - logs
-     - ``/var/cache/krabi/tests/gate/latency/rtl/workload.log``, ``/var/cache/krabi/tests/gate/latency/netlist/workload.log``, ``/var/cache/krabi/tests/tb-width8/logs/test=workload.log``, ``/var/cache/krabi/tests/tb-width12/logs/test=workload.log``
+     - ``build/gate/latency/rtl/workload.log``, ``build/gate/latency/netlist/workload.log``, ``build/tb-width8/logs/test=workload.log``, ``build/tb-width12/logs/test=workload.log``

@@ -517,10 +517,10 @@ to 40 mW first estimated, because most registers sit behind clock gates and
 the workload's lanes carry symbols in under half of its cycles. In the
 release 1.0 run sign-off gives 132.26 mW, which the breakdown splits into
 10.83 mW of logic, 81.44 mW of macro views and the specification's 40 mW.
-In the release 1.1 candidate run it gives 130.78 mW, of which 9.03 mW is
-logic, so with the specification's macro figure the block takes about 49 mW
-on the workload (estimate). Scan shift at 100 MHz takes about 17 mW, 12.45
-mW of it in the macros' views (estimate, make power-scan on the same run). The static drop allowed is 3% of the supply on each rail, as the
+In the release 1.1 run it gives 130.66 mW, of which 9.21 mW is logic, so
+with the specification's macro figure the block takes about 49 mW on the
+workload (estimate). Scan shift at 100 MHz takes about 17 mW, 12.44 mW of
+it in the macros' views (estimate, make power-scan on the same run). The static drop allowed is 3% of the supply on each rail, as the
 block's own share from the chip grid's feed points.
 
 The block's grid has M1 and M2 rails on the rows, straps on M5 (vertical)

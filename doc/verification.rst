@@ -143,9 +143,9 @@ things differ from the RTL run:
 
 On the final netlist of the first full pass (commit 7bbca99, ``make
 latency``), every figure equals the RTL's: 9 cycles on each lane and 1.0
-symbol per cycle. On the release 1.1 candidate run's final netlist both
+symbol per cycle. On the release 1.1 run's final netlist both
 lanes give 6 cycles, equal to the RTL and to the plan's figure, which the
-target now holds (``LATENCY_PLANNED``).
+target holds (``LATENCY_PLANNED``).
 
 This run has no delays, so it measures latency in cycles and checks the
 netlist's function on this workload. Timing is for static timing analysis.
@@ -283,8 +283,9 @@ widths checks its whole case.
      - 7
      - 0.6653
 
-The figures are those of the workload run in ``make test``, on the RTL of
-commit db930fa with the testbench's ``TwoPassLatency`` of 7; each lane
+The figures are those of the workload run of ``make bench-widths`` on the
+RTL of commit d7f147a (release 1.1), run by ``make latency-doc`` after the
+release 1.1 run, with the testbench's ``TwoPassLatency`` of 7; each lane
 transferred about 1,000 two-pass messages (1,005 on lane 0, 985 on lane 1),
 each at 7 cycles. About half of the symbols are on sixteen-symbol arrays,
 so the slower lane takes 1,994 symbols with 1,003 bubbles in 2,997 cycles. The same bench, told

@@ -192,6 +192,100 @@ them (``--record``). Against the 9f87892 candidate run: setup +9.6
 against +5.9 ps, hold at FF +3.3 against +0.9 ps, 259 fewer synthesized
 cells, 79.7 um² more cell area.
 
-The hand-off views committed after this run are its own. A clean-checkout
-run of the commit that carries them is what remains: if the flow repeats,
-as its stages through global repair did before, rebuilt passes there.
+The hand-off views of this run were committed afterwards (commit 1febe84),
+for the next clean-checkout run to be held to.
+
+Release 1.1 run: clean checkout of commit d7f147a
+-------------------------------------------------
+
+Commit d7f147a has the RTL, flow and constraints of 15f7ce0; what it adds
+are the hand-off views of the 15f7ce0 run, ``runs/signoff.csv``, documents,
+run records and the layout picture (``git diff --stat 15f7ce0 d7f147a``). A fresh clone, an empty build folder and an empty HOME,
+started at 00:45 UTC on 2026-12-24::
+
+  make signoff SIGNOFF_ARGS=--record
+
+::
+
+  synthesis       88 s      floorplan    77 s      placement   385 s
+  clock tree     520 s      global route 554 s     global repair 272 s
+  detailed route 4,201 s, 0 violations after iteration 9, 26.5 GB peak
+  ECO round      365 s      final stage  179 s
+  whole target   148 min (00:45 to 03:13 UTC)
+
+Every stage's result equals the clean-checkout run of 15f7ce0, byte for
+byte (md5 of each file, first 12 digits)::
+
+  synthesis netlist        ab6c2f7b5682  both runs
+  floorplan database       b72aa8a0aaba  both runs
+  placement database       6a1053ef3bc6  both runs
+  clock tree database      f55234b0765f  both runs
+  global route database    1dbfc397d527  both runs
+  global repair database   eaf36fd47d2f  both runs
+  detailed route database  f80451e488b7  both runs
+  ECO and final database   c102ebd856a5  both runs
+  final netlist            e6ede7d8ecb8  both runs
+
+The final GDS differs in its library and structure header records alone
+(189 of 8,796,828 records, the ones that carry the write time), and the
+final SPEF in its ``*DATE`` line alone. Of the hand-off folder, the LEF,
+both netlists, both SDC files, all twelve Liberty models and their logs are
+byte for byte the 15f7ce0 run's; the GDS and SPEF differ as above. The
+detailed router's time differs (4,201 against 4,417 s) with the same
+violation count after each iteration. The final figures are therefore
+those of the 15f7ce0 run above, and the layout picture above is this
+run's layout as well.
+
+The project's own checks and sign-off::
+
+  FLOORPLAN CHECK PASS      (RTL freeze outline, 48.0% at the start, 50.9% placed)
+  BUS PLAN CHECK PASS       (22 group items, 8 layer items)
+  SCAN SHIFT PASS           (7 chains of 1,019 or 1,020 flops, 1 of 1,126)
+  LATENCY PASS              (6 cycles on both lanes, RTL and final netlist, planned 6)
+  HANDOFF CHECK PASS (8 of 8 steps)
+  own checks passed: reset-xcheck check-final check-bus-plan scan-sim latency handoff-check
+  PASS  lock 3 of 3, rebuilt 13 of 13, slack 42 of 42, clocks 16 of 16,
+        electrical 13 of 13, routing, drc, lvs, ir, power, bench 16 of 16,
+        gatesim 24 of 24, coverage, mutants, equiv, goals ...
+  SIGNOFF PASS cdf_emulator: 29 passed; not applicable: frozen, antenna,
+        levels, faults, record
+
+Sign-off's figures equal the 15f7ce0 run's: setup +9.6 ps at SS, hold +3.3
+ps at FF (+14.3 at SS), port skew 53.6 ps (62.5 allowed), clock slew 37.5
+ps at TT, clock skew 88.3 ps, 40,100 synthesized cells, 46,998 placed,
+6,739.7 um², power 130.66 mW at TT, static drop 2.2% (15.5 mV), 100% of
+lines and 99.7% of branches covered, 30 of 30 and 20 of 20 mutants
+caught. ``--record`` wrote ``runs/signoff.csv`` with the same figures as
+the committed file, which is therefore unchanged.
+
+The release bars, on the same build (``signoff run
+signoff/cdf_emulator.toml --release --out build/signoff_release``, 13 min
+54 s)::
+
+  PASS  rebuilt 13 of 13, ... record 21 of 21
+  SIGNOFF PASS cdf_emulator: 30 passed; not applicable: frozen, antenna,
+        levels, faults
+
+The record check held this run's figures to ``runs/signoff.csv`` as
+committed.
+
+Figures regenerated from this build, in a second clone of d7f147a whose
+build folder is this run's, one target after another:
+
+* ``make power-breakdown``: 130.66 mW, of which 81.45 mW in the macros'
+  views, the specification's 40 mW, and 9.21 mW of logic (clock network
+  3.08, registers 2.56, combinational logic 1.75, repair buffers 1.74,
+  hold buffers 0.08 mW); POWER BREAKDOWN PASS.
+* ``make power-scan``: 57.40 mW with the specification's 40 mW, so 17.40
+  mW of which 12.44 mW in the macros' views (estimate, 31 cycles at 100
+  MHz, TT).
+* ``make group-slack``: the worst setup slack into a lane's register
+  groups is 9.6 ps (lane 1, cost stage 1), then 12.8 ps (lane 1, update
+  register) and 13.0 ps (lane 0, cost stage 1); GROUP SLACK PASS.
+* ``make integration-tables`` rewrote the measured tables of the
+  integration notes; ``make latency-doc`` rewrote doc/latency.rst (6 cycles
+  on both lanes on RTL and netlist; two-pass 7 at widths 8 and 12 over
+  1,005 and 985 messages, the testbench's 7).
+
+The bus plan notes, the plan's power paragraph and the verification notes
+now quote this run.

@@ -381,3 +381,12 @@ until a run reaches routing.
      - 46,998 without taps, fill and decaps; 6,740 um2
      - 17_release_1_1_context_copy
 
+   * - 47, release 1.1: clean checkout of commit d7f147a (the RTL and flow of 15f7ce0 with its hand-off views), make signoff --record
+     - sign-off; SIGNOFF PASS in func and scan_shift, 29 passed, every project check passing; every stage byte for byte run 46's
+     - +9.6
+     - 0.0
+     - +3.3 (FF)
+     - 0
+     - 0 (router, after iteration 9)
+     - 46,998 without taps, fill and decaps; 6,740 um2
+     - 17_release_1_1_context_copy
