@@ -26,8 +26,9 @@ instead of 11. STATUS shows a lane open through its tile reloads, and a
 load into a lane clears the count and the unused context bits. The die,
 pins and M7 straps are release 1.0's, and the LEF's outline and pins equal
 release 1.0's (`make handoff-compare-lef`). Release 1.1's layout is a full
-run of the flow from its RTL; no ECO script or metal patch exists for it
-or is kept in the tree.
+run of the flow from its RTL, the flow's own ECO round (`make eco`)
+included; no separate ECO script or metal patch was written for the
+context copy change, so none is kept in the tree.
 
 One `make signoff SIGNOFF_ARGS=--record` on a clean checkout of d7f147a
 (2 h 28 min, 00:45 to 03:13 UTC on 2026-12-24) passed every project check
